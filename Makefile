@@ -239,8 +239,12 @@ ci:
 	exit $$status
 
 # sign-off: every result rebuilt, the sign-off command, and the project's own checks
-signoff: final views $(if $(wildcard flow/checks.mk),checks)
-	signoff run signoff/$(TOP).toml -j 12 --out build/signoff/$(TOP)
+# both run even when one fails, and either failure fails the target
+signoff: final views
+	@status=0; \
+	$(if $(wildcard flow/checks.mk),$(MAKE) checks || status=1;) \
+	signoff run signoff/$(TOP).toml -j 12 --out build/signoff/$(TOP) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(KIT)

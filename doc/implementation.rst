@@ -88,8 +88,8 @@ only when the content of its inputs changes. OpenROAD runs with 8 threads.
      - ``views/``
      - hand-off views
 
-Until the RTL's default degree changes to 2, the flow is run as
-``make POLY_DEGREE=2``. The stages from ``clock`` on read the slow and the fast
+The RTL's default POLY_DEGREE is 2, the degree that the flow builds, and
+``make POLY_DEGREE=N`` builds another. The stages from ``clock`` on read the slow and the fast
 corner together (``flow/corners.tcl``), so that setup is repaired at
 ss_100C_1v60 and hold at ff_n40C_1v95.
 
@@ -320,7 +320,7 @@ it.
      - under the pin, in the north die-edge channel
      - 700 um down the channel between the stack and fixed row buffers to
        the middle of the centre band, then 730 um east and west to the half
-       buffers; the north channel tap
+       buffers; the feeds of the channel taps
    * - half
      - ``clock_trunk_half0``, ``clock_trunk_half1``, clkbuf_16
      - centre band, a quarter of the core from each side
@@ -330,9 +330,10 @@ it.
      - middle of the centre band, every 365 um
      - the clock gates and the register buffer of its region, all beside it
    * - channel tap
-     - ``clock_tap_north``, ``clock_tap_south``, clkbuf_16
+     - ``clock_tap_north0`` and ``1``, ``clock_tap_south0`` and ``1``,
+       clkbuf_16, fed through ``clock_trunk_north`` and ``clock_trunk_south``
      - die-edge channels
-     - the four ``clk0`` pins of its macro row, along the channel
+     - the ``clk0`` pins of two macros, along the channel
    * - branch
      - clock gates (sdlclkp_4) and ``clock_tapN_registers`` (clkbuf_8)
      - beside the tap
@@ -340,7 +341,9 @@ it.
 
 The trunk nets carry a non-default rule of double width and spacing (0.6 um
 and 0.6 um) on met3 and met4, and every clock net is routed on those two
-layers. Each sink goes to its nearest tap, and none lies more than 411 um from
+layers. Each channel tap serves two macros, since one tap for a whole row
+left the north row's ``clk0`` pins at 0.9 ns of slew at the slow corner over
+1,600 um of channel (run 14). Each sink goes to its nearest tap, and none lies more than 411 um from
 it. A clock gate whose registers lie under several taps is cloned, one copy
 for each tap, with the same enable and ``scan_en``, so that no gated branch
 crosses the die, and a group of more than 120 registers is cut by height
@@ -353,12 +356,14 @@ but every leaf near the macros is behind a clock gate, which would gate the
 read port with it. For the tree builder each branch output carries a clock of
 its own while it runs, so that it builds below the branches and leaves the
 trunk alone. Its buffers are clkbuf_4, clkbuf_8 and clkbuf_16, with leaves of
-up to 30 sinks within 100 um.
+up to 30 sinks within 80 um. Within 100 um, 25 clock pins saw up to 172 ps of
+slew at the typical corner after routing (run 14), against the 150 ps that
+sign-off allows.
 
 Every branch and each channel tap is then balanced at the slow corner. The
 mean arrival at the sinks of each is raised to that of the latest branch by
 clkbuf_2 cells in front of it, each worth about 0.25 ns, and a branch within
-0.2 ns of the latest is left alone, which took 298 buffers in this run. The channel taps take the most, since they
+0.2 ns of the latest is left alone. The channel taps take the most, since they
 drive only macro pins, and so do the read clock buffers. The balancing puts
 the macro pins at the registers' mean arrival, as the plan asks of hanging
 them on the register tree.
@@ -520,10 +525,14 @@ into one SPEF for each corner, and ``flow/eco.tcl`` reads them, ss for setup
 and ff for hold. If setup, hold and the electrical limits hold, the database
 passes unchanged. Otherwise the fill is removed, slew, capacitance, setup and
 hold are repaired with margins of 0.05 ns, and only the new and resized cells
-are legalized: every cell that stands as routed is locked until routing ends.
-The wires of every net whose pins changed or moved are removed, the changed
-nets are routed globally and in detail, one antenna round with a 10% margin
-follows, and the fill is put back.
+are legalized: every other cell is locked until routing ends. The changed
+nets are routed globally, every signal wire is then removed and the whole
+design is routed in detail again on the new guides, one antenna round with a
+10% margin follows, and the fill is put back. Routing only the changed nets,
+with the old wires kept, did not converge: the incremental global route had
+redrawn the guides of nets whose wires stayed, and the router ended with
+thousands of violations or stopped on a pin it could not reach (run record
+*First sign-off run*).
 
 Hand-off views
 --------------
@@ -575,3 +584,66 @@ reset, clock insertion and skew, clock slew, floorplan shape), then runs
 ``build/signoff/sld_decoder``. The open items stand in ``signoff/pending`` with
 their figures, and ``runs/signoff.csv`` holds the recorded figures.
 
+Results
+-------
+
+.. list-table:: Sign-off, run 15 (POLY_DEGREE 2, routed database after the ECO)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - worst setup, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
+     - +0.597 / +3.958 / +4.491 ns
+     - 0
+   * - worst hold, func, ss / tt / ff
+     - +0.424 / +0.162 / +0.072 ns
+     - 0
+   * - worst setup and hold, shift, ss / ff
+     - +7.413 ns / +0.072 ns
+     - 0
+   * - total negative slack, every mode and corner
+     - 0
+     - 0
+   * - ``clk`` insertion delay at ss / tt / ff
+     - 3.32 / 1.83 / 1.20 ns
+     - 3.5 ns
+   * - ``ring_clk`` insertion delay at ss
+     - 3.92 ns
+     -
+   * - clock skew (sign-off)
+     - 0.46 ns
+     - 0.6 ns
+   * - port register skew (sign-off)
+     - 0.16 ns
+     -
+   * - clock-pin slew at tt, worst
+     - 172 ps (25 pins over)
+     - 150 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - router and DRC markers, LVS mismatches
+     - 0, 0, 0
+     - 0
+   * - antenna nets
+     - 2
+     - 0
+   * - slew violations at ss
+     - 13 pins
+     - 0
+   * - power, workload
+     - 115.8 mW
+     -
+   * - static IR drop
+     - 0.045% (0.8 mV)
+     - 3%
+   * - placed cells, utilization
+     - 45,084, 49.5%
+     -
+
+Figures that involve the macros rest on their typical-only view and are
+estimates. The IR drop is that of a grid fed at every met5 pin on the die
+edge, which is how the block's pins are given to sign-off. The clock figures
+of the tree described above, with two channel taps a row and leaves within
+80 um, come from the rebuild that follows run 15.

@@ -42,7 +42,6 @@ set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 # a clkbuf_16 at each node, placed by its centre; the nets are double width and spacing on met3 and met4
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets {}
 proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
   $inst setLocation [dbu [expr {$x - [um [$::trunk_master getWidth]] / 2}]] [dbu [expr {$y - [um [$::trunk_master getHeight]] / 2}]]
@@ -52,7 +51,6 @@ proc trunk_buffer {name x y input} {
   $net setSigType CLOCK
   $net setNonDefaultRule $::trunk_rule
   [$inst findITerm X] connect $net
-  lappend ::trunk_nets $net
   return $net
 }
 
@@ -86,32 +84,40 @@ foreach half {0 1} {
 set taps [lsort -integer -index 0 $taps]
 
 # die-edge channel taps
-# each drives the clk0 pins of its macro row along the channel, and takes its input from the root, the south one
-# through a buffer in the middle of the band, both through the delay that the balancing below sets
+# two in each channel, each driving the clk0 pins of two macros; one tap for a whole row left the north row's pins at
+# 0.9 ns of slew at the slow corner over its 1,600 um; each pair takes its input from a buffer that the root drives,
+# beside the root for the north and in the middle of the band for the south, through the delay that the balancing
+# below sets
 set channels {}
+set north_feed [trunk_buffer clock_trunk_north $pin_x [expr {$core_top - 20.0}] $root]
 set south_feed [trunk_buffer clock_trunk_south $pin_x $band_y $root]
-foreach {name bottom top feed} [list north $band_top $core_top $root south $core_bottom $band_bottom $south_feed] {
+foreach {side bottom top feed} [list north $band_top $core_top $north_feed south $core_bottom $band_bottom $south_feed] {
   set pins {}
   foreach macro $macros {
     set box [$macro getBBox]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {$y > $bottom && $y < $top} {
-      lappend pins [$macro findITerm clk0]
+      lassign [[$macro findITerm clk0] getAvgXY] found pin_x_dbu pin_y_dbu
+      lappend pins [list $pin_x_dbu [$macro findITerm clk0]]
     }
   }
-  set x 0.0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found pin_x_dbu pin_y_dbu
-    set x [expr {$x + [um $pin_x_dbu] / [llength $pins]}]
-    set edge_y [um $pin_y_dbu]
+  set pins [lmap item [lsort -integer -index 0 $pins] {lindex $item 1}]
+  foreach part {0 1} {
+    set group [lrange $pins [expr {2 * $part}] [expr {2 * $part + 1}]]
+    set x 0.0
+    foreach pin $group {
+      lassign [$pin getAvgXY] found pin_x_dbu pin_y_dbu
+      set x [expr {$x + [um $pin_x_dbu] / [llength $group]}]
+      set edge_y [um $pin_y_dbu]
+    }
+    set y [expr {$side eq "north" ? ($edge_y + $core_top) / 2.0 : ($edge_y + $core_bottom) / 2.0}]
+    set net [trunk_buffer clock_tap_$side$part $x $y $feed]
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend channels $side$part
   }
-  set y [expr {$name eq "north" ? ($edge_y + $core_top) / 2.0 : ($edge_y + $core_bottom) / 2.0}]
-  set net [trunk_buffer clock_tap_$name $x $y $feed]
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  lappend channels $name
 }
 
 # register taps
@@ -259,7 +265,6 @@ foreach tap $taps {
     lappend used $tap
   } else {
     set buffer [[$net getFirstOutput] getInst]
-    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
     odb::dbNet_destroy $net
     odb::dbInst_destroy $buffer
   }
@@ -282,14 +287,23 @@ foreach tap $taps {
   }
 }
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# leaves of up to 30 sinks are kept within 80 um, since within 100 um they left 25 clock pins over 150 ps at the
+# typical corner
 set_max_transition 0.75 [current_design]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
   -apply_ndr none
 foreach clock [all_clocks] {
   delete_clock $clock
 }
+
+# the tree builder puts the root of ring_clk in the middle of the band, and the port's wire to it reached 1.1 ns of
+# slew, so a buffer under the pin drives that wire
+set ring_box [[$block findBTerm ring_clk] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets ring_clk] -buffer_name clock_ring_root \
+  -location [list [um [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]] [expr {$core_top - 20.0}]]
 
 # balance
 # every branch, and each channel tap, is brought to the latest branch's mean arrival at its sinks by clock buffers in

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set centre [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set read_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set inward [expr {[[$inst getBBox] yMin] > $centre ? -12.0 : 12.0}]
@@ -19,14 +20,15 @@ foreach inst [$block getInsts] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2} continue
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects $pin] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $inward}]] -buffer_name read_data
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] ne $inst} {
-        set_dont_touch [get_cells [[$load getInst] getName]]
-      }
-    }
+    lappend read_buffers [[lindex [lsearch -all -inline -not [lmap load [[$iterm getNet] getITerms] {$load getInst}] $inst] 0] getName]
   }
+}
+# global_connect passes over cells that are kept from repair, so the buffers get their supplies first
+global_connect
+foreach name $read_buffers {
+  set_dont_touch [get_cells $name]
 }
 
 # repair

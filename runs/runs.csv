@@ -10,5 +10,8 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 9,supplies of repair buffers connected,place,41767,49550,48.7,0.568,0.0,0.320,,,4258584,electrical_repair.rst
 10,POLY_DEGREE 2: chains stitched by location; script-built trunk and tree; repair after the tree,global_route,33306,,,0.66,0.0,0.10,85,,4080539,first_route.rst
 11,lower global-route derating; repair after global route; stopped in detailed route (a macro read clock on a data buffer),detailed_route,33306,,,-0.07,,0.05,0,,4080539,first_route.rst
-12,read clocks on clock leaves only; ECO stopped in routing; sign-off on the routed database,signoff,33298,44451,49.4,0.421,0.0,0.041,0,6,4080539,first_signoff.rst
+12,read clocks on the nearest clock leaf (gated; found at sign-off); ECO stopped in routing; sign-off on the routed database,signoff,33298,44451,49.4,0.421,0.0,0.041,0,6,4080539,first_signoff.rst
 13,stack bus pins level with the band (superseded by the bus-port netlist before the tree),place,33306,,,0.89,0.0,,,,4080539,first_signoff.rst
+14,bus ports; read data buffers; a read clock buffer for each macro; ring gates cloned per tap; gate groups over 120 split; stack pins level with the band; antenna round on routed wires; sign-off on the routed database,signoff,33298,45019,49.5,0.349,0.0,0.068,0,0,4080539,second_route.rst
+15,ECO on run 14 with a full detailed route after the repair; sign-off,signoff,33298,45084,49.5,0.597,0.0,0.072,0,0,4080539,second_route.rst
+16,clean rebuild by make signoff: ring_clk root under its pin; two channel taps a row on their own feeds; leaves within 80 um; read data buffers buf_4 connected before they are kept,signoff,33298,45194,49.5,0.536,0.0,0.070,0,0,4080539,clean_rebuild.rst

@@ -1,0 +1,84 @@
+Clean rebuild by make signoff
+=============================
+
+Run 16 was ``make signoff`` after ``make clean``, so every result came from
+the committed scripts, from the kit copy to the sign-off run. It took 58.5
+minutes on 8 threads with the machine otherwise lightly loaded: 6 minutes to
+the end of global placement, 4 for global routing with its repair, 13 for
+detailed routing, 16 for extraction and the ECO, and 16 for sign-off. Against
+run 15 it carried the clock changes of that record (``ring_clk`` root under
+its pin, two channel taps a row on feeds of their own, leaves within 80 um)
+and read data buffers of buf_4 that get their supplies before they are kept
+from repair.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sld_decoder (not signed off): 26 passed; failed: electrical; open: antenna, clocks,
+   record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16
+     - Limit
+   * - worst setup, ss in func (ns)
+     - +0.597
+     - +0.536
+     - 0
+   * - worst hold, ff in func (ns)
+     - +0.072
+     - +0.070
+     - 0
+   * - ``clk`` insertion at ss (ns)
+     - 3.32
+     - 3.29
+     - 3.5
+   * - ``ring_clk`` insertion at ss (ns)
+     - 3.92
+     - 3.40
+     -
+   * - clock skew (ns)
+     - 0.46
+     - 0.42
+     - 0.6
+   * - clock-pin slew at tt (ps), pins over 150 ps
+     - 172, 25
+     - 176, 24
+     - 150
+   * - slew violations at ss
+     - 13
+     - 3
+     - 0
+   * - antenna nets
+     - 2
+     - 3
+     - 0
+   * - DRC, LVS, router
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0
+
+The ``ring_clk`` port wire and the north macro row's ``clk0`` pins left the
+slew report. The three pins still over the limit, the worst a macro's
+``din0[7]`` at 0.884 ns, sit on nets to which the ECO's antenna round added
+diodes after its repair.
+
+The clock pins over 150 ps at tt hang on two leaves of one gated tree
+(``u_window.u_fix.clock_gate_0.u_cell_tap4``, 14 and 11 sinks) and on the
+channel taps' macro pins. The leaves are clkbuf_16 with an input slew of
+61 ps and an output slew of 155 to 169 ps at tt, so their wires are long: the
+registers of that gate under tap 4 spread over much of its region, and the
+tree builder gave them two leaves only. Keeping leaves within 80 um did not
+change the tree that it built for them.
+
+The project's checks ran before sign-off: the scan shift simulation and the
+four-state reset simulation passed, the floorplan shape passed, and the clock
+insertion script stopped on an antenna diode on a clock net, which it does
+not take as a sink.
+
+The ECO now gives every clock leaf whose pins see more than 0.22 ns of slew
+at ss (about 140 ps at tt) a twin on the same input beside the farther half
+of its sinks, repairs slew with a 20% margin so that later diodes leave room,
+and runs up to three antenna rounds, each followed by routing (run 17).
