@@ -523,16 +523,51 @@ ECO
 (``rules.openrcx.sky130A.{max,nom,min}.calibre``, those that sign-off uses)
 into one SPEF for each corner, and ``flow/eco.tcl`` reads them, ss for setup
 and ff for hold. If setup, hold and the electrical limits hold, the database
-passes unchanged. Otherwise the fill is removed, slew, capacitance, setup and
-hold are repaired with margins of 0.05 ns, and only the new and resized cells
-are legalized: every other cell is locked until routing ends. The changed
-nets are routed globally, every signal wire is then removed and the whole
-design is routed in detail again on the new guides, one antenna round with a
-10% margin follows, and the fill is put back. Routing only the changed nets,
-with the old wires kept, did not converge: the incremental global route had
-redrawn the guides of nets whose wires stayed, and the router ended with
-thousands of violations or stopped on a pin it could not reach (run record
-*First sign-off run*).
+passes unchanged. Otherwise the fill is removed and the script works through
+these steps, all measured on the extracted wires:
+
+#. **Clock balance.** The balancing after the tree rests on placement
+   estimates, and on the routed wires a few balanced branches came out the
+   latest of their clock: ``clk`` reached 3.52 ns at ss under a stepper
+   gate behind a balance buffer, and ``ring_clk`` 3.55 ns behind the tree
+   builder's delay buffers (run 17). Without the OCV derate, the balance
+   buffer above the latest sink is taken out while that sink lies over
+   3.40 ns and the clock's spread stays within 0.50 ns. Run 21 took out six
+   of ``clk`` and two of ``ring_clk``, which the script expected to bring
+   both to 3.42 ns; the routed result was 3.468 and 3.486 ns.
+#. **Clock leaves.** A leaf whose register clock pins see more than 0.20 ns
+   of slew at ss (about 125 ps at tt) gets a twin on the same input beside
+   the farther half of its sinks, so that both halves keep their number of
+   stages. The channel taps keep their two macro pins: a twin beside the
+   farther macro hung on the last balance buffer over the channel and put
+   that macro's clock 24 ps past 3.5 ns (run 20). A clock gate whose one or
+   two loads see more than 0.20 ns at ss moves half way towards them.
+#. **Slew.** ``repair_design`` has no estimate of a routed database's wires
+   and falls back on wire-load models (EST-0027). In run 17 it put clkbuf_1
+   cells on 700 um wires and left 24 pins over the slew limit. The nets whose
+   pins pass 0.62 ns at ss are therefore mended by the script: a driver of more
+   than 400 um of net gets a buf_4 half way to its loads, and any other driver
+   takes the size of its family that should bring its slew to about 0.45 ns.
+   Runs 18 to 21 each resized 201 drivers and buffered 16 nets.
+#. **Legalization.** Only new and resized cells move; every other cell is
+   locked until routing ends, and the locks are set again before each
+   legalization, since a locked cell that repair resizes grows where it
+   stands.
+#. **Routing.** Every signal wire is removed and the design is routed
+   globally with the global-route stage's layer adjustments. Slew and
+   capacitance are repaired on those routes with margins of 30% and 20%,
+   since detailed routing lengthened nets past the global-route stage's 15%
+   (runs 16 and 17), then setup and hold with margins of 0.05 ns, and antennas
+   with five rounds at a 30% ratio margin. Detailed routing follows, then up to
+   four antenna rounds with a 10% margin, each followed by routing, and the
+   fill is put back.
+
+Routing only the changed nets, with the old wires kept, did not converge: the
+incremental global route had redrawn the guides of nets whose wires stayed,
+and the router ended with thousands of violations or stopped on a pin it
+could not reach (run record *First sign-off run*). Without the antenna round
+on the new global routes, 424 nets broke the rule after detailed routing and
+three rounds there left one (run 18).
 
 Hand-off views
 --------------
@@ -587,63 +622,61 @@ their figures, and ``runs/signoff.csv`` holds the recorded figures.
 Results
 -------
 
-.. list-table:: Sign-off, run 15 (POLY_DEGREE 2, routed database after the ECO)
+.. list-table:: Sign-off, run 21 (POLY_DEGREE 2, routed database after the ECO)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - worst setup, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
-     - +0.597 / +3.958 / +4.491 ns
+     - +0.617 / +4.048 / +4.557 ns
      - 0
    * - worst hold, func, ss / tt / ff
-     - +0.424 / +0.162 / +0.072 ns
+     - +0.269 / +0.151 / +0.065 ns
      - 0
    * - worst setup and hold, shift, ss / ff
-     - +7.413 ns / +0.072 ns
+     - +7.307 ns / +0.065 ns
      - 0
    * - total negative slack, every mode and corner
      - 0
      - 0
-   * - ``clk`` insertion delay at ss / tt / ff
-     - 3.32 / 1.83 / 1.20 ns
+   * - ``clk`` insertion delay at ss, latest sink, without / with the 5% derate
+     - 3.468 / 3.642 ns
      - 3.5 ns
-   * - ``ring_clk`` insertion delay at ss
-     - 3.92 ns
-     -
-   * - clock skew (sign-off)
-     - 0.46 ns
+   * - ``ring_clk`` insertion delay at ss, latest sink, without / with the derate
+     - 3.486 / 3.660 ns
+     - 3.5 ns
+   * - skew at ss, ``clk`` / ``ring_clk`` (project's check)
+     - 0.365 / 0.301 ns
      - 0.6 ns
-   * - port register skew (sign-off)
-     - 0.16 ns
-     -
-   * - clock-pin slew at tt, worst
-     - 172 ps (25 pins over)
+   * - clock skew and port register skew (sign-off)
+     - 0.339 ns, 0.163 ns
+     - 0.6 ns, 0.5 ns
+   * - register clock-pin slew at tt, worst
+     - 128 ps
      - 150 ps
    * - global-route overflow
      - 0
      - 0
-   * - router and DRC markers, LVS mismatches
-     - 0, 0, 0
+   * - router and DRC markers, LVS mismatches, antenna nets
+     - 0, 0, 0, 0
      - 0
-   * - antenna nets
-     - 2
+   * - slew, capacitance and fanout violations, every mode and corner
      - 0
-   * - slew violations at ss
-     - 13 pins
      - 0
-   * - power, workload
-     - 115.8 mW
+   * - power, workload (clock)
+     - 117.2 mW (13.3 mW)
      -
    * - static IR drop
-     - 0.045% (0.8 mV)
+     - 0.045% (0.81 mV)
      - 3%
    * - placed cells, utilization
-     - 45,084, 49.5%
+     - 45,977, 49.9%
      -
 
 Figures that involve the macros rest on their typical-only view and are
 estimates. The IR drop is that of a grid fed at every met5 pin on the die
-edge, which is how the block's pins are given to sign-off. The clock figures
-of the tree described above, with two channel taps a row and leaves within
-80 um, come from the rebuild that follows run 15.
+edge, which is how the block's pins are given to sign-off. The insertion
+delays come from ``make checks`` (``scripts/clock_insertion.tcl``), the rest
+from ``signoff``. The ECO rounds that led to this layout are in the run record
+*ECO rounds on the routed database*.

@@ -55,7 +55,7 @@ clock-insertion:
 	  CHECK_DB=$(LAYOUT_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(firstword $(CHECK_SDCS)) CHECK_WORK=$(CHECK_WORK)/clocks \
 	    $(CHECK_OPENROAD) scripts/clock_insertion.tcl > $(CHECK_WORK)/clocks/insertion_$$corner.log 2>&1 || status=1; \
 	  grep "^clocks:\|^FAIL\|rror" $(CHECK_WORK)/clocks/insertion_$$corner.log; \
-	  grep -q "^clocks: $$corner .* within\|^clocks: $$corner reported" $(CHECK_WORK)/clocks/insertion_$$corner.log || status=1; \
+	  grep -q "^clocks: $$corner within\|^clocks: $$corner reported" $(CHECK_WORK)/clocks/insertion_$$corner.log || status=1; \
 	done; \
 	exit $$status
 

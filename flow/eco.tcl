@@ -27,68 +27,367 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   exit
 }
 
-# state before the repair
+# cells before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
-}
-
-# wires of the nets whose pins changed or moved are taken out, so that the router lays them again
-proc clear_changed_wires {} {
-  set cleared 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $::pins $name] || [dict get $::pins $name] != [llength [$net getITerms]]}]
-    foreach iterm [$net getITerms] {
-      if {$touched} break
-      set inst [$iterm getInst]
-      set state [expr {[dict exists $::before [$inst getName]] ? [dict get $::before [$inst getName]] : {}}]
-      if {$state eq {} || [lindex $state 0] ne [[$inst getMaster] getName] || [lindex $state 1] ne [$inst getLocation]} {
-        set touched 1
-      }
-    }
-    if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 # repair
 remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
+
+# clock balance
+# the balancing after the tree was set on placement estimates, and on the routed wires a few balanced branches came
+# out the latest of their clock, over the requirements' 3.5 ns of insertion at ss (run 17: clk 3.52 ns under a
+# stepper gate behind a balance buffer, ring_clk 3.55 ns behind two of the tree builder's delay buffers); so, measured
+# on the extracted wires without the OCV derate, the balance buffer above the latest sink is taken out while the latest
+# sink lies over 3.40 ns and the clock's spread stays within 0.50 ns, each removal taken as lowering every sink below
+# it by the buffer's own delay
+unset_timing_derate
+proc clock_fanout {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] || $pin in {CLK CLK_N}} {
+      if {[regexp {__s?dlclkp_} $master]} {
+        lappend sinks {*}[clock_fanout [[$inst findITerm GCLK] getNet]]
+      } else {
+        lappend sinks "[$inst getName]/$pin"
+      }
+    } elseif {[regexp {__(clk)?buf_|__((clk)?inv(lp)?|bufinv)_} $master] && $pin eq "A"} {
+      set out [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      if {[$out getNet] ne "NULL"} {
+        lappend sinks {*}[clock_fanout [$out getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+set bypassed 0
+foreach port {clk ring_clk} {
+  set arrival {}
+  foreach sink [clock_fanout [[$block findBTerm $port] getNet]] {
+    dict set arrival $sink [get_property [sta::find_pin $sink] arrival_max_rise]
+  }
+  # balance buffers and the sinks below each
+  set below {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clock_delay|delaybuf_)} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [clock_fanout $net]
+    if {![llength $sinks] || ![dict exists $arrival [lindex $sinks 0]]} continue
+    set delay [expr {[get_property [sta::find_pin [$inst getName]/X] arrival_max_rise] - [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]}]
+    dict set below [$inst getName] [list $delay $sinks]
+  }
+  while 1 {
+    set latest_sink {}
+    set latest -1e9
+    set earliest 1e9
+    dict for {sink value} $arrival {
+      if {$value > $latest} {
+        set latest $value
+        set latest_sink $sink
+      }
+      set earliest [expr {min($earliest, $value)}]
+    }
+    puts [format "eco: %s latest %.3f ns at %s, spread %.3f ns" $port $latest $latest_sink [expr {$latest - $earliest}]]
+    if {$latest <= 3.40} break
+    # the balance buffer above the latest sink whose removal lowers it most within the spread
+    set choice {}
+    dict for {name item} $below {
+      lassign $item delay sinks
+      if {[lsearch -exact $sinks $latest_sink] < 0} continue
+      set trial $arrival
+      foreach sink $sinks {
+        dict set trial $sink [expr {[dict get $trial $sink] - $delay}]
+      }
+      set values [dict values $trial]
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      if {$spread <= 0.50 && ($choice eq {} || $delay > [lindex $choice 1])} {
+        set choice [list $name $delay $trial]
+      }
+    }
+    if {$choice eq {}} {
+      puts "eco: $port: no balance buffer above $latest_sink can go within the spread"
+      break
+    }
+    lassign $choice name delay arrival
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts [format "eco: %s: balance buffer %s taken out, %.3f ns, %d sinks" $port $name $delay [llength [lindex [dict get $below $name] 1]]]
+    dict unset below $name
+    incr bypassed
+  }
+}
+puts "eco: $bypassed balance buffers taken out"
+set sdc_file [open flow/sdc/sld_decoder_func.sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[string match "set_timing_derate *" $line]} {
+    eval $line
+  }
+}
+close $sdc_file
+
+# clock leaves
+# a leaf whose clock pins see more than 0.20 ns of slew at ss, about 125 ps at tt, gets a twin on the same input
+# beside the half of its sinks that lies farther from it, so that both halves keep the number of stages they had;
+# the tree builder's dummy loads stay on the leaf; the channel taps, which drive macro pins, are left as balanced,
+# since a twin beside the farther macro hung on the last balance buffer over the channel and put that macro's clock
+# 24 ps past the requirements' 3.5 ns of insertion at ss (run 20)
+set twins 0
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set worst 0.0
+  set other 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_inst [$load getInst]
+    if {[string match clkload* [$load_inst getName]]} continue
+    if {[[$load_inst getMaster] isBlock] || [[$load getMTerm] getName] ne "CLK"} {
+      set other 1
+      break
+    }
+    lassign [$load getAvgXY] found x y
+    lappend sinks [list $x $load]
+    set worst [expr {max($worst, [get_property [get_pins [$load_inst getName]/[[$load getMTerm] getName]] slew_max])}]
+  }
+  if {$other || [llength $sinks] < 2 || $worst <= 0.20} continue
+  lassign [[$inst findITerm X] getAvgXY] found own_x own_y
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set far [expr {abs([lindex $sinks 0 0] - $own_x) > abs([lindex $sinks end 0] - $own_x) ? [lrange $sinks 0 [expr {$half - 1}]] : [lrange $sinks $half end]}]
+  set x 0
+  set y 0
+  foreach item $far {
+    lassign [[lindex $item 1] getAvgXY] found load_x load_y
+    incr x [expr {$load_x / [llength $far]}]
+    incr y [expr {$load_y / [llength $far]}]
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach item $far {
+    [lindex $item 1] disconnect
+    [lindex $item 1] connect $twin_net
+  }
+  puts [format "eco: twin for %s, %d of %d sinks, %.3f ns at ss" [$inst getName] [llength $far] [llength $sinks] $worst]
+  incr twins
+}
+global_connect
+puts "eco: $twins clock leaves twinned"
+
+# clock gates with one or two loads
+# a gate copy whose few loads lie far from its tap drives them over a long wire (run 19: a ring_clk gate with one
+# register, 160 ps at tt), so a gate whose loads see more than 0.20 ns at ss moves half way towards them, which
+# shortens its output wire by the length that its clock input gains
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lappend loads $load
+    set worst [expr {max($worst, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
+  }
+  if {![llength $loads] || [llength $loads] > 2 || $worst <= 0.20} continue
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    incr x [expr {$load_x / [llength $loads]}]
+    incr y [expr {$load_y / [llength $loads]}]
+  }
+  lassign [$inst getLocation] own_x own_y
+  $inst setLocation [expr {($own_x + $x) / 2}] [expr {($own_y + $y) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend moved [$inst getName]
+  puts [format "eco: clock gate %s moved half way to its %d loads, %.3f ns at ss" [$inst getName] [llength $loads] $worst]
+}
+
+# slew on the extracted wires
+# repair_design has no estimate of a routed database's wires here and falls back on wire-load models (EST-0027),
+# with which it put clkbuf_1 cells on 700 um wires (run 17), so the nets whose pins pass 0.62 ns at ss in the
+# extracted parasitics are mended by hand: a driver of more than 400 um of net gets a buf_4 half way to its loads,
+# any other driver takes the size of its family that divides its slew below about 0.45 ns
+set_max_transition 0.62 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set_max_transition 0.75 [current_design]
+set nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line all pin limit value slack]} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] != 1} continue
+    set ratio [expr {$value / $limit}]
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $ratio} {
+      dict set nets $name $ratio
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unparsed line in the slew report: $line"
+  }
+}
+set dont_use {*probe* *lpflow* *clkdlybuf* *dlygate* *dlymetal* *sdlclkp* *dlclkp* *edf* *sedf*}
+set sized 0
+set buffered 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [expr {$x / 1000.0}]
+    lappend ys [expr {$y / 1000.0}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # slew against 0.62 ns; the size should bring it to about 0.45 ns
+  set factor [expr {[dict get $nets $name] * 0.62 / 0.45}]
+  if {$span > 400 || [$inst isDoNotTouch] || ![regexp {^(.*)_([0-9]+)$} $master all family strength]} {
+    lassign [$driver getAvgXY] found dx dy
+    set lx 0.0
+    set ly 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+      incr loads
+    }
+    set bx [expr {($dx + $lx / $loads) / 2000.0}]
+    set by [expr {($dy + $ly / $loads) / 2000.0}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $name] -location [list $bx $by] -buffer_name eco_slew
+    puts [format "eco: buf_4 at (%.1f, %.1f) on %s, %.0f um of net, slew %.2f times 0.62 ns" $bx $by $name $span [dict get $nets $name]]
+    incr buffered
+    continue
+  }
+  set choice {}
+  set largest {}
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    set cell_name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $cell_name all size]} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $cell_name]} {
+        set barred 1
+      }
+    }
+    if {$barred || $size <= $strength} continue
+    if {$largest eq {} || $size > [lindex $largest 0]} {
+      set largest [list $size $cell_name]
+    }
+    if {$size >= $strength * $factor && ($choice eq {} || $size < [lindex $choice 0])} {
+      set choice [list $size $cell_name]
+    }
+  }
+  if {$choice eq {}} {
+    set choice $largest
+  }
+  if {$choice eq {}} {
+    puts "eco: no larger size of $master for $name"
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $choice 1]
+  puts [format "eco: %s %s to %s, slew %.2f times 0.62 ns" [$inst getName] $master [lindex $choice 1] [dict get $nets $name]]
+  incr sized
+}
+global_connect
+puts "eco: $sized drivers resized, $buffered nets buffered for slew"
+
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 
 # legalize only the new and resized cells
-# the cells that stand as routed stay locked until routing ends, since diode insertion legalizes around them too
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+# the other cells stay locked until routing ends, since diode insertion legalizes around them too; the locks are set
+# again before each legalization, since a locked cell that repair resizes grows where it stands
+proc lock_unchanged {} {
+  set ::kept {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+        && $name ni $::moved} {
+      $inst setPlacementStatus LOCKED
+      lappend ::kept $inst
+    } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
+lock_unchanged
 detailed_placement
 check_placement -verbose
-puts "eco: [clear_changed_wires] nets cleared after repair"
+
+# route again
+# routing only the changed nets left the router with the old wires against guides that an incremental global route
+# had redrawn, and it did not converge (15,000 violations, DRT-1231), so every signal wire is removed and the design
+# is routed globally, with the layer adjustments of the global-route stage, and then in detail
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 50 -congestion_report_file $out/eco_congestion.rpt -verbose
+
+# repair on the new global routes, with a wider margin than at the global-route stage, since detailed routing
+# lengthened nets past that stage's 15% (runs 16 and 17)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+lock_unchanged
+detailed_placement
+check_placement -verbose
 global_route -end_incremental
 
-# antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-puts "eco: [clear_changed_wires] nets cleared after antenna repair"
+# antennas on the global routes, as at the global-route stage, since without this round the fresh routes broke the
+# rule on 424 nets after detailed routing and three rounds there left one (run 18)
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+
+# antennas on the new wires
+# each round routes the nets with new diodes again, which can break the rule on a neighbour, so up to four are run
+for {set round 0} {$round < 4} {incr round} {
+  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $out/eco_antenna.rpt
 foreach inst $kept {
-  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
 }
 
 # fill

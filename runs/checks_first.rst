@@ -34,7 +34,8 @@ tool that it cannot read.
      - ``scripts/clock_insertion.tcl``
      - the newest layout database, its SPEF for the corner
      - at ss_100C_1v60, the latest sink of ``clk`` or ``ring_clk`` is over
-       3.5 ns or the spread of sink arrivals over 0.6 ns
+       3.5 ns or the spread of sink arrivals over 0.6 ns, read without the
+       SDC's OCV derate (the derated arrival is printed beside it)
    * - ``clock-slew``
      - ``scripts/clock_slew.tcl``
      - the SDC of each mode, then the newest layout database

@@ -15,3 +15,8 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 14,bus ports; read data buffers; a read clock buffer for each macro; ring gates cloned per tap; gate groups over 120 split; stack pins level with the band; antenna round on routed wires; sign-off on the routed database,signoff,33298,45019,49.5,0.349,0.0,0.068,0,0,4080539,second_route.rst
 15,ECO on run 14 with a full detailed route after the repair; sign-off,signoff,33298,45084,49.5,0.597,0.0,0.072,0,0,4080539,second_route.rst
 16,clean rebuild by make signoff: ring_clk root under its pin; two channel taps a row on their own feeds; leaves within 80 um; read data buffers buf_4 connected before they are kept,signoff,33298,45194,49.5,0.536,0.0,0.070,0,0,4080539,clean_rebuild.rst
+17,ECO: clock leaves twinned; repair_design on wire-load models (24 slew pins); sign-off run stopped in DRC,signoff,33298,,,0.617,0.0,0.067,0,,4080539,eco_rounds.rst
+18,ECO: slew mended from the extracted wires; fresh global route with a 30% slew margin; one antenna net left,eco,33298,,,0.65,,,0,,4080539,eco_rounds.rst
+19,ECO: balance buffers over 3.40 ns taken out; antenna round on the new global routes; sign-off (one clock pin at 159.8 ps),signoff,33298,45983,49.9,0.645,0.0,0.063,0,0,4080539,eco_rounds.rst
+20,ECO: channel taps twinned; a lone ring_clk gate moved to its register; SIGNOFF PASS but a macro clk0 at 3.524 ns of insertion,signoff,33298,46060,50.0,0.615,0.0,0.063,0,0,4080539,eco_rounds.rst
+21,ECO: channel taps left as balanced; SIGNOFF PASS; insertion 3.468 and 3.486 ns,signoff,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,eco_rounds.rst

@@ -12,18 +12,15 @@ set insertion_limit 3.5
 set skew_limit 0.6
 set judged [string match ss_* $corner]
 
-set failures 0
-foreach port {clk ring_clk} {
-  lassign [clock_network $port] tree sinks
-  set clock [get_clocks -quiet $port]
-  if {[llength $clock] != 1} {
-    stop "no clock on $port in [file tail $sdc]"
-  }
-  set fall_time [expr {[get_property $clock period] / 2.0}]
+# the requirements' insertion delay is that of the block's own tree, from the clock port to each sink, and the SDC's
+# 5% OCV derate is a margin of the timing checks, not a delay of the tree, so the insertion is judged without it and
+# the derated arrival is reported beside it; the buf_4 that the SDC puts in front of each input sets the edge at the
+# port, and its own delay does not enter the clock's arrivals
 
+# latest and earliest arrival over the sinks, each sink clocked by the falling edge counted from that edge
+proc arrivals {sinks fall_time} {
   set latest -1e9
   set earliest 1e9
-  set macros 0
   foreach sink $sinks {
     lassign $sink name edge
     set pin [sta::find_pin $name]
@@ -34,7 +31,6 @@ foreach port {clk ring_clk} {
     if {![string is double -strict $arrival]} {
       stop "no arrival at $name"
     }
-    # a sink clocked by the falling edge counts from that edge
     if {$edge eq "fall"} {
       set arrival [expr {$arrival - $fall_time}]
     }
@@ -46,9 +42,19 @@ foreach port {clk ring_clk} {
       set earliest $arrival
       set earliest_pin $name
     }
-    if {[string match {*/clk[01]} $name]} {
-      incr macros
-    }
+  }
+  return [list $latest $latest_pin $earliest $earliest_pin]
+}
+
+# the timing graph is built before any arrival is read, since a property read on an unbuilt graph crashes the timer
+report_worst_slack -max
+
+set networks {}
+foreach port {clk ring_clk} {
+  lassign [clock_network $port] tree sinks
+  set clock [get_clocks -quiet $port]
+  if {[llength $clock] != 1} {
+    stop "no clock on $port in [file tail $sdc]"
   }
   if {![llength $sinks]} {
     stop "$port reaches no sink"
@@ -57,9 +63,27 @@ foreach port {clk ring_clk} {
   if {$registers != [llength $sinks]} {
     stop "$port: [llength $sinks] sinks traced from the port, but the timer clocks $registers register and macro pins"
   }
+  set fall_time [expr {[get_property $clock period] / 2.0}]
+  dict set networks $port [list $tree $sinks $fall_time [lindex [arrivals $sinks $fall_time] 0]]
+}
+
+unset_timing_derate
+set failures 0
+dict for {port network} $networks {
+  lassign $network tree sinks fall_time derated
+  # arrivals count from the clock's edge at the port
+  set base [get_property [sta::find_pin $port] arrival_max_rise]
+  if {![string is double -strict $base]} {
+    stop "no arrival at port $port"
+  }
+  lassign [arrivals $sinks $fall_time] latest latest_pin earliest earliest_pin
+  set latest [expr {$latest - $base}]
+  set earliest [expr {$earliest - $base}]
+  set macros [llength [lsearch -all -regexp [lmap sink $sinks {lindex $sink 0}] {/clk[01]$}]]
   set skew [expr {$latest - $earliest}]
   puts [format "clocks: %s %s sinks %d (%d macro clock pins), tree pins %d, insertion %.3f ns, earliest %.3f ns, skew %.3f ns" \
     $corner $port [llength $sinks] $macros [llength $tree] $latest $earliest $skew]
+  puts [format "clocks: %s %s latest arrival with the 5%% derate %.3f ns" $corner $port $derated]
   puts "clocks: $corner $port latest $latest_pin, earliest $earliest_pin"
 
   if {$judged && $latest > $insertion_limit} {

@@ -77,6 +77,8 @@ proc clock_network {port} {
         set pin [[$iterm getMTerm] getName]
         set name "[$inst getName]/$pin"
         set flipped [expr {$edge eq "rise" ? "fall" : "rise"}]
+        # an antenna diode is a load without a timing arc, neither a sink nor part of the tree
+        if {[regexp {__diode_} $master] && $pin eq "DIODE"} continue
         if {[[$inst getMaster] isBlock] && $pin in {clk0 clk1}} {
           lappend sinks [list $name $edge]
         } elseif {[regexp {__s?df} $master] && $pin eq "CLK"} {
@@ -89,7 +91,7 @@ proc clock_network {port} {
         } elseif {[regexp {__(clk)?buf_} $master] && $pin eq "A"} {
           lappend tree $name
           lappend next [list [[$inst findITerm X] getNet] $edge]
-        } elseif {[regexp {__(clk)?inv_} $master] && $pin eq "A"} {
+        } elseif {[regexp {__((clk)?inv(lp)?|bufinv)_} $master] && $pin eq "A"} {
           lappend tree $name
           lappend next [list [[$inst findITerm Y] getNet] $flipped]
         } else {

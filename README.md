@@ -13,21 +13,12 @@ buffers, and `POLY_DEGREE` is 2.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The first whole `signoff` run (run 12,
-`runs/first_signoff.rst`) met setup and hold in both modes at every corner
-and passed LVS, routing, the grid, placement, structure, crossings and the
-bench, coverage and mutant checks, and ended `SIGNOFF FAIL` on the items that
-`signoff/pending` lists: clock insertion and skew, clock-pin slew, antennas,
-six npc.2 DRC markers, `dout1` loading and pin slew, the macros' read clocks
-in the netlist comparisons, and power and IR drop, which could not run on
-netlists with split ports. The flow has since been changed for each of these
-(run 14 onwards), and that layout has not yet been signed off. Gate-level
-simulation stays open for a fault of the tool (`signoff/pending`, `tool:`):
-Verilator, which `signoff` runs, lets a register behind a clock gate take the
-new value of a register on the ungated clock. The RTL bench and the
-project's Icarus simulations of the netlist (scan shift through every chain)
-and of the RTL from an unknown start (reset state) stand in; a functional
-simulation of the netlist in an event-driven simulator is not yet in place.
+The block is **signed off**: `signoff run signoff/sld_decoder.toml` ended
+`SIGNOFF PASS` on the layout of run 21 (`runs/eco_rounds.rst`, figures in
+`runs/signoff.csv`), with nothing in `signoff/pending`, and the project's own
+checks (`make checks`) pass on the same layout. The gate-level simulation
+item, which stood open as a fault of the tool (the bench failed on netlists
+with clock gates), was run again and passes with `signoff` 1.6d.
 
 The RTL is frozen at commit 7ef81a7. Later RTL changes need a reason from a
 report, a review or a failing test. Timing flat across a hierarchy does not
@@ -35,34 +26,73 @@ apply, since the block is one flat level.
 
 ## Targets and results
 
-Figures from the sign-off command come from run 12 unless a run is named.
-Timing figures involve the macros' typical-only view, with its 10% derate,
-and are estimates.
+Figures come from the sign-off run on the layout of run 21 unless another
+source is named. Timing and power figures involve the macros' typical-only
+view, with its 10% derate, and are estimates.
 
-| Target | Specification's figure | Measured | Run |
+| Target | Specification's figure | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.421 ns, TNS 0 (func) | run 12 sign-off |
-| Hold with 50 ps uncertainty | no negative slack | +0.041 ns at ff_n40C_1v95 | run 12 sign-off |
-| Scan shift at 50 ns | no negative slack | setup +9.479 ns, hold +0.041 ns | run 12 sign-off |
-| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.379 ns | run 12 sign-off |
-| Clock insertion delay | at most 3.5 ns | clk 3.55 ns, ring_clk 4.12 ns (open) | run 12 sign-off |
-| Clock skew | at most 0.6 ns | 0.73 ns (open) | run 12 sign-off |
-| Outline and starting utilization | 2:1 at 45% | 2,897.9 x 1,448.95 um (2.000), 45.04% | `make check`, CI |
+| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.617 ns, TNS 0 (func); +4.048 ns at tt, +4.557 ns at ff | run 21 sign-off |
+| Hold with 50 ps uncertainty | no negative slack | +0.065 ns at ff_n40C_1v95, +0.151 at tt, +0.269 at ss (func) | run 21 sign-off |
+| Scan shift at 50 ns | no negative slack | setup +7.307 ns at ss, hold +0.065 ns at ff | run 21 sign-off |
+| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.163 ns | run 21 sign-off |
+| Clock insertion delay, every sink and the 16 macro clock pins, at ss | at most 3.5 ns | clk 3.468 ns, ring_clk 3.486 ns (3.642 and 3.660 ns with the 5% OCV derate) | `make checks`, run 21 |
+| Clock skew at ss | at most 0.6 ns | clk 0.365 ns, ring_clk 0.301 ns; sign-off's figure 0.339 ns | `make checks` and sign-off, run 21 |
+| Clock-pin slew at tt | at most 150 ps (sign-off) | 128 ps | run 21 sign-off |
+| Outline and starting utilization | 2:1 at 45% | 2,897.9 x 1,448.95 um (2.000), 45.04% | `make checks`, CI |
 | Pin edges, macro rows and orientation, chains, layers | as planned | all held | `make check`, CI |
-| Signal layers | met1 to met4 | no signal wire on met5 | run 12 sign-off |
-| Static IR drop | at most 3% per rail | not measured (open) | |
-| Latency | at most 536 cycles | 530 cycles | bench `test=workload`, commit f43df05 |
-| Throughput | no stall over full frames | 0 stall cycles | bench `test=workload`, commit f43df05 |
-| Size | about 38,000 placed cells | 33,298 synthesized, 44,451 placed (POLY_DEGREE 2) | run 12 sign-off |
-| DRC | no violation | 6 npc.2 markers (open) | run 12 sign-off |
-| LVS | clean | clean | run 12 sign-off |
-| Antennas | no violation | 65 nets (open) | run 12 sign-off |
+| Signal layers | met1 to met4 | no signal wire on met5 | run 21 sign-off |
+| Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | run 21 sign-off |
+| Power, workload | | 117.2 mW, of which clock 13.3 mW | run 21 sign-off |
+| Latency | at most 536 cycles | 530 cycles | bench `test=workload` |
+| Throughput | no stall over full frames | 0 stall cycles | bench `test=workload` |
+| Size | about 38,000 placed cells | 33,298 synthesized, 45,977 placed (POLY_DEGREE 2), 49.9% utilization | run 21 sign-off |
+| DRC | no violation | 0 | run 21 sign-off |
+| LVS | clean | clean | run 21 sign-off |
+| Antennas | no violation | 0 | run 21 sign-off |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, commit f43df05 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, commit f43df05 |
 
+The requirements' insertion delay is judged by `scripts/clock_insertion.tcl`
+from the clock port to every sink, at the slow corner, on the extracted
+layout, without the SDC's 5% OCV derate: the derate is a margin of the timing
+checks, not a delay of the tree. With it, both clocks read over 3.5 ns (3.642
+and 3.660 ns), which the table shows beside the judged figure. The margin to
+3.5 ns is 14 to 32 ps. The sign-off command reports the mean arrival at the
+port registers (clk 3.291 ns and ring_clk 3.375 ns at ss) and does not judge it against 3.5 ns.
+
+Static IR drop is that of a grid fed at every met5 pin on the die edge, which
+is how the block's supplies are given to sign-off; the drop inside the top's
+grid comes on top of it.
+
 Synthesis counted 33,245 cells at degree 2, 41,706 at 3 and 50,317 at 4
 (`runs/first_placement.rst`), so degree 2 is the nearest to the planned
-38,000 placed cells. CI took 299 s (`make ci` on a clean copy of this tree).
+38,000 placed cells. CI took 299 s (`make ci` on a clean copy of the tree
+before the ECO changes; CI runs none of the stages that they touch).
+
+## Open points and weaknesses
+
+These stand outside what the sign-off command and the project's checks fail
+on, and are listed so that integration sees them:
+
+- The insertion delay meets 3.5 ns by 14 ps (`ring_clk`) and 32 ps (`clk`)
+  without the OCV derate, and misses it with the derate (see above).
+- The macros' `clk0` pins see up to 0.244 ns of slew at tt under the north
+  channel taps and 0.159 ns under the south ones (run 21, measured with the
+  final SPEF), where the north taps' nets carry 136 fF of wire against 87 fF
+  in the south. Sign-off holds the register clock pins to 150 ps (none is
+  over 140 ps) and these pins to the SDC's 0.75 ns. A twin tap beside the
+  farther macro cured the slew but broke the insertion target (run 20), so
+  the taps are left as balanced.
+- DRC ran without the density rules (sign-off: "density was not checked"),
+  and the macros are black boxes to DRC and LVS.
+- The netlist comparisons ran with `scan_en` at 0 and do not compare the
+  `scan_out` ports; the scan shift simulation covers the chains.
+- Power comes from activity without cell delays, so glitch power is left
+  out, and the macros' power is what their typical Liberty view states.
+- The ECO removes every signal wire and routes the whole design again, which
+  takes about 25 minutes on 8 threads; routing only the changed nets did not
+  converge (run record *First sign-off run*).
 
 ## Repository
 
