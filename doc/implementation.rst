@@ -617,7 +617,9 @@ checks of ``flow/checks.mk`` (scan shift through every chain, four-state
 reset, clock insertion and skew, clock slew, floorplan shape), then runs
 ``signoff run signoff/sld_decoder.toml -j 12`` into
 ``build/signoff/sld_decoder``. The open items stand in ``signoff/pending`` with
-their figures, and ``runs/signoff.csv`` holds the recorded figures.
+their figures, and ``runs/signoff.csv`` holds the recorded figures. From a
+clean clone it took 1 h 22 min (run 22, run record *Clean rebuild by make
+signoff*), of which the ECO took about 25 minutes and sign-off about 20.
 
 Results
 -------

@@ -67,8 +67,11 @@ grid comes on top of it.
 
 Synthesis counted 33,245 cells at degree 2, 41,706 at 3 and 50,317 at 4
 (`runs/first_placement.rst`), so degree 2 is the nearest to the planned
-38,000 placed cells. CI took 299 s (`make ci` on a clean copy of the tree
-before the ECO changes; CI runs none of the stages that they touch).
+38,000 placed cells. `make signoff` from a clean clone of commit 6a7ee15
+rebuilt every result and ended `SIGNOFF PASS` in 1 h 22 min (run 22,
+`runs/clean_rebuild.rst`), with the same figures as run 21 and its record
+check matching `runs/signoff.csv`. CI took 350 s (`.ci/run` with an empty HOME on a clean
+clone of commit 6a7ee15, beside a flow run on the same machine).
 
 ## Open points and weaknesses
 
@@ -126,6 +129,6 @@ PDK (sky130_fd_sc_hd and sky130_sram_macros) in `$PDK_ROOT`.
 | `make place` | kit set-up, synthesis, floorplan, grid, scan flops, placement |
 | `make final views` | clock trees, routing, GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | the project's own checks on the built layout |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run and the project's checks |
+| `make signoff` | everything from a clean checkout to GDS, then the project's checks and the whole `signoff` run (1 h 22 min, run 22) |
 
 `build/` holds every result and is never committed.
