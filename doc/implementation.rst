@@ -404,6 +404,37 @@ Liberty tables with the wire load of double-width met4 (0.078 ohm/um,
 0.18 fF/um), and assumes a clkbuf_8 tree with a fan-out of 12 and one clock
 gate ahead of every register below each tap.
 
+Clock-path slew limit
+---------------------
+
+Sign-off holds the register clock pins to 150 ps at tt_025C_1v80. The SDCs
+carry that limit to every pin of both trees, at every corner, as
+``set_max_transition -clock_path 0.225 [all_clocks]``. The value is the slew
+at ss_100C_1v60 of a clock buffer whose load gives 150 ps at tt, read from the
+two Liberty files with an input edge of 0.1 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Load for 150 ps at tt
+     - Slew at ss
+   * - clkbuf_4
+     - 0.047 pF
+     - 0.239 ns
+   * - clkbuf_8
+     - 0.081 pF
+     - 0.235 ns
+   * - clkbuf_16
+     - 0.133 pF
+     - 0.227 ns
+
+The tightest of these, rounded down, is the limit. It covers the trunk, the
+gates, the tree builder's buffers, the register clock pins and the macros'
+``clk0`` and ``clk1`` pins. ``scripts/clock_slew.tcl`` reads the slew at each
+of these pins in both modes and at the three corners, and fails where one is
+over.
+
 Scan
 ----
 

@@ -59,7 +59,7 @@ clock-insertion:
 	done; \
 	exit $$status
 
-# clock-path slew, where the SDC limits it, in every mode and corner
+# clock-path slew against the SDC's clock-path limit, in every mode and corner
 clock-slew:
 	@mkdir -p $(CHECK_WORK)/clocks
 	@status=0; \
@@ -69,8 +69,7 @@ clock-slew:
 	    CHECK_DB=$(LAYOUT_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$$sdc CHECK_WORK=$(CHECK_WORK)/clocks \
 	      $(CHECK_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
 	    grep "^clock_slew:\|^FAIL\|rror" $$log; \
-	    grep -q "^clock_slew: .* over 0$$\|^clock_slew: .* not limited" $$log || status=1; \
-	    if grep -q "not limited" $$log; then break; fi; \
+	    grep -q "^clock_slew: .* over 0$$" $$log && ! grep -q "^clock_slew: .* over [1-9]" $$log || status=1; \
 	  done; \
 	done; \
 	exit $$status

@@ -21,3 +21,4 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 20,ECO: channel taps twinned; a lone ring_clk gate moved to its register; SIGNOFF PASS but a macro clk0 at 3.524 ns of insertion,signoff,33298,46060,50.0,0.615,0.0,0.063,0,0,4080539,eco_rounds.rst
 21,ECO: channel taps left as balanced; SIGNOFF PASS; insertion 3.468 and 3.486 ns,signoff,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,eco_rounds.rst
 22,clean rebuild by make signoff at commit 6a7ee15 (1 h 22 min); same figures as run 21,signoff,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,clean_rebuild.rst
+23,run 21 judged again: insertion with the 5% OCV derate and the new 0.225 ns clock-path slew limit; both checks fail,checks,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,clock_redesign.rst

@@ -12,10 +12,9 @@ set insertion_limit 3.5
 set skew_limit 0.6
 set judged [string match ss_* $corner]
 
-# the requirements' insertion delay is that of the block's own tree, from the clock port to each sink, and the SDC's
-# 5% OCV derate is a margin of the timing checks, not a delay of the tree, so the insertion is judged without it and
-# the derated arrival is reported beside it; the buf_4 that the SDC puts in front of each input sets the edge at the
-# port, and its own delay does not enter the clock's arrivals
+# the requirements' targets hold at the slow corner with OCV, so insertion and skew are judged on the arrivals with the
+# SDC's 5% late derate, and the arrivals without it are reported beside them; the buf_4 that the SDC puts in front of
+# each input sets the edge at the port, and its own delay does not enter the clock's arrivals
 
 # latest and earliest arrival over the sinks, each sink clocked by the falling edge counted from that edge
 proc arrivals {sinks fall_time} {
@@ -64,43 +63,55 @@ foreach port {clk ring_clk} {
     stop "$port: [llength $sinks] sinks traced from the port, but the timer clocks $registers register and macro pins"
   }
   set fall_time [expr {[get_property $clock period] / 2.0}]
-  dict set networks $port [list $tree $sinks $fall_time [lindex [arrivals $sinks $fall_time] 0]]
+  dict set networks $port [list $tree $sinks $fall_time]
 }
 
-unset_timing_derate
-set failures 0
-dict for {port network} $networks {
-  lassign $network tree sinks fall_time derated
-  # arrivals count from the clock's edge at the port
+# arrivals count from the clock's edge at the port
+proc port_base {port} {
   set base [get_property [sta::find_pin $port] arrival_max_rise]
   if {![string is double -strict $base]} {
     stop "no arrival at port $port"
   }
+  return $base
+}
+
+set failures 0
+dict for {port network} $networks {
+  lassign $network tree sinks fall_time
+  set base [port_base $port]
   lassign [arrivals $sinks $fall_time] latest latest_pin earliest earliest_pin
   set latest [expr {$latest - $base}]
   set earliest [expr {$earliest - $base}]
-  set macros [llength [lsearch -all -regexp [lmap sink $sinks {lindex $sink 0}] {/clk[01]$}]]
   set skew [expr {$latest - $earliest}]
-  puts [format "clocks: %s %s sinks %d (%d macro clock pins), tree pins %d, insertion %.3f ns, earliest %.3f ns, skew %.3f ns" \
+  set macros [llength [lsearch -all -regexp [lmap sink $sinks {lindex $sink 0}] {/clk[01]$}]]
+  puts [format "clocks: %s %s sinks %d (%d macro clock pins), tree pins %d, insertion with the 5%% derate %.3f ns, earliest %.3f ns, skew %.3f ns" \
     $corner $port [llength $sinks] $macros [llength $tree] $latest $earliest $skew]
-  puts [format "clocks: %s %s latest arrival with the 5%% derate %.3f ns" $corner $port $derated]
   puts "clocks: $corner $port latest $latest_pin, earliest $earliest_pin"
 
   if {$judged && $latest > $insertion_limit} {
-    puts [format "FAIL %s %s insertion delay %.3f ns over the requirements' %.1f ns" $corner $port $latest $insertion_limit]
+    puts [format "FAIL %s %s insertion delay %.3f ns with the 5%% derate, over the requirements' %.1f ns" $corner $port $latest $insertion_limit]
     incr failures
   }
   if {$judged && $skew > $skew_limit} {
-    puts [format "FAIL %s %s skew %.3f ns over the requirements' %.1f ns" $corner $port $skew $skew_limit]
+    puts [format "FAIL %s %s skew %.3f ns with the 5%% derate, over the requirements' %.1f ns" $corner $port $skew $skew_limit]
     incr failures
   }
+}
+
+unset_timing_derate
+dict for {port network} $networks {
+  lassign $network tree sinks fall_time
+  set base [port_base $port]
+  lassign [arrivals $sinks $fall_time] latest latest_pin earliest earliest_pin
+  puts [format "clocks: %s %s without the derate: insertion %.3f ns, earliest %.3f ns, skew %.3f ns" \
+    $corner $port [expr {$latest - $base}] [expr {$earliest - $base}] [expr {$latest - $earliest}]]
 }
 
 if {$failures} {
   exit 1
 }
 if {$judged} {
-  puts "clocks: $corner within $insertion_limit ns of insertion and $skew_limit ns of skew"
+  puts "clocks: $corner within $insertion_limit ns of insertion and $skew_limit ns of skew with the 5% derate"
 } else {
   puts "clocks: $corner reported, judged only at the slow corner"
 }

@@ -19,8 +19,7 @@ foreach line [split $text "\n"] {
   }
 }
 if {!$limited} {
-  puts "clock_slew: [file tail $sdc] has no set_max_transition -clock_path, so clock-path slew is not limited and not measured"
-  exit 0
+  stop "[file tail $sdc] has no set_max_transition -clock_path, so the clock-path slew has no limit to be held to"
 }
 
 # the limits as the timer reads them, clock by clock
@@ -61,6 +60,8 @@ dict for {name limit} $limits {
   }
   lassign [clock_network [lindex $ports 0]] tree sinks
   set worst 0.0
+  set worst_macro 0.0
+  set worst_macro_pin none
   set over 0
   foreach name_pin [concat $tree [lmap sink $sinks {lindex $sink 0}]] {
     set pin [sta::find_pin $name_pin]
@@ -75,6 +76,10 @@ dict for {name limit} $limits {
       set worst $slew
       set worst_pin $name_pin
     }
+    if {[regexp {/clk[01]$} $name_pin] && $slew > $worst_macro} {
+      set worst_macro $slew
+      set worst_macro_pin $name_pin
+    }
     if {$slew > $limit} {
       incr over
       if {$over <= 10} {
@@ -84,6 +89,9 @@ dict for {name limit} $limits {
   }
   puts [format "clock_slew: %s %s pins %d, worst %.3f ns at %s, limit %.3f ns, over %d" \
     $corner $name [expr {[llength $tree] + [llength $sinks]}] $worst $worst_pin $limit $over]
+  if {$worst_macro_pin ne "none"} {
+    puts [format "clock_slew: %s %s worst macro clock pin %.3f ns at %s" $corner $name $worst_macro $worst_macro_pin]
+  }
   incr failures $over
 }
 if {$failures} {

@@ -93,3 +93,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 536
+
+# outline at RTL freeze: a 2:1 rectangle at 45% starting utilization of the frozen netlist, 2,897.9 by 1,448.95 um
+[[goal]]
+figure = "die_area_um2"
+max = 4200000

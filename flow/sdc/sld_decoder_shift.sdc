@@ -27,6 +27,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw
 # slew
 # the macro view limits address and mask slew to 0.04 ns, which no cell meets at ss, so this limit stands in for it
 set_max_transition 0.75 [current_design]
+# clock pins are held at every corner to what 150 ps at tt becomes at ss through a clkbuf_16
+set_max_transition -clock_path 0.225 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

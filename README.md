@@ -13,12 +13,14 @@ buffers, and `POLY_DEGREE` is 2.
 
 ![layout](runs/layout.png)
 
-The block is **signed off**: `signoff run signoff/sld_decoder.toml` ended
-`SIGNOFF PASS` on the layout of run 21 (`runs/eco_rounds.rst`, figures in
-`runs/signoff.csv`), with nothing in `signoff/pending`, and the project's own
-checks (`make checks`) pass on the same layout. The gate-level simulation
-item, which stood open as a fault of the tool (the bench failed on netlists
-with clock gates), was run again and passes with `signoff` 1.6d.
+The sign-off command ended `SIGNOFF PASS` on the layout of run 21
+(`runs/eco_rounds.rst`, figures in `runs/signoff.csv`), but the block is
+**not signed off** on two items of the project's own checks, which stand in
+`signoff/pending` until they pass. The insertion delay is now judged as the
+requirements state it, at ss with the SDC's 5% OCV derate, and run 21 reads
+3.642 ns (`clk`) and 3.660 ns (`ring_clk`) against 3.5 ns. The SDCs now hold
+every clock pin to a clock-path slew of 0.225 ns, and run 21 has 587 tree pins
+over it at ss, the worst at 0.636 ns (`runs/clock_redesign.rst`, run 23).
 
 The RTL is frozen at commit 7ef81a7. Later RTL changes need a reason from a
 report, a review or a failing test. Timing flat across a hierarchy does not
@@ -36,9 +38,10 @@ view, with its 10% derate, and are estimates.
 | Hold with 50 ps uncertainty | no negative slack | +0.065 ns at ff_n40C_1v95, +0.151 at tt, +0.269 at ss (func) | run 21 sign-off |
 | Scan shift at 50 ns | no negative slack | setup +7.307 ns at ss, hold +0.065 ns at ff | run 21 sign-off |
 | Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.163 ns | run 21 sign-off |
-| Clock insertion delay, every sink and the 16 macro clock pins, at ss | at most 3.5 ns | clk 3.468 ns, ring_clk 3.486 ns (3.642 and 3.660 ns with the 5% OCV derate) | `make checks`, run 21 |
-| Clock skew at ss | at most 0.6 ns | clk 0.365 ns, ring_clk 0.301 ns; sign-off's figure 0.339 ns | `make checks` and sign-off, run 21 |
+| Clock insertion delay, every sink and the 16 macro clock pins, at ss with 5% OCV | at most 3.5 ns | clk 3.642 ns, ring_clk 3.660 ns (3.468 and 3.486 ns without the derate): **missed** | `make checks`, run 23 |
+| Clock skew at ss with 5% OCV | at most 0.6 ns | clk 0.383 ns, ring_clk 0.316 ns; sign-off's figure 0.339 ns | `make checks`, run 23; sign-off, run 21 |
 | Clock-pin slew at tt | at most 150 ps (sign-off) | 128 ps | run 21 sign-off |
+| Clock-path slew, every tree pin, every corner and mode | at most 0.225 ns (SDC) | 420 clk and 167 ring_clk pins over at ss, worst 0.636 ns: **missed** | `make checks`, run 23 |
 | Outline and starting utilization | 2:1 at 45% | 2,897.9 x 1,448.95 um (2.000), 45.04% | `make checks`, CI |
 | Pin edges, macro rows and orientation, chains, layers | as planned | all held | `make check`, CI |
 | Signal layers | met1 to met4 | no signal wire on met5 | run 21 sign-off |
@@ -54,12 +57,11 @@ view, with its 10% derate, and are estimates.
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, commit f43df05 |
 
 The requirements' insertion delay is judged by `scripts/clock_insertion.tcl`
-from the clock port to every sink, at the slow corner, on the extracted
-layout, without the SDC's 5% OCV derate: the derate is a margin of the timing
-checks, not a delay of the tree. With it, both clocks read over 3.5 ns (3.642
-and 3.660 ns), which the table shows beside the judged figure. The margin to
-3.5 ns is 14 to 32 ps. The sign-off command reports the mean arrival at the
-port registers (clk 3.291 ns and ring_clk 3.375 ns at ss) and does not judge it against 3.5 ns.
+from the clock port to every sink, the macro clock pins included, at the slow
+corner on the extracted layout, with the SDC's 5% OCV derate. Skew is the
+spread of the same derated arrivals. The sign-off command reports the mean
+arrival at the port registers (clk 3.291 ns and ring_clk 3.375 ns at ss in
+run 21) and does not judge it against 3.5 ns.
 
 Static IR drop is that of a grid fed at every met5 pin on the die edge, which
 is how the block's supplies are given to sign-off; the drop inside the top's
@@ -78,15 +80,8 @@ clone of commit 6a7ee15, beside a flow run on the same machine).
 These stand outside what the sign-off command and the project's checks fail
 on, and are listed so that integration sees them:
 
-- The insertion delay meets 3.5 ns by 14 ps (`ring_clk`) and 32 ps (`clk`)
-  without the OCV derate, and misses it with the derate (see above).
-- The macros' `clk0` pins see up to 0.244 ns of slew at tt under the north
-  channel taps and 0.159 ns under the south ones (run 21, measured with the
-  final SPEF), where the north taps' nets carry 136 fF of wire against 87 fF
-  in the south. Sign-off holds the register clock pins to 150 ps (none is
-  over 140 ps) and these pins to the SDC's 0.75 ns. A twin tap beside the
-  farther macro cured the slew but broke the insertion target (run 20), so
-  the taps are left as balanced.
+- The clock insertion delay and the clock-path slew miss their targets on
+  the layout of run 21 (see above and `signoff/pending`).
 - DRC ran without the density rules (sign-off: "density was not checked"),
   and the macros are black boxes to DRC and LVS.
 - The netlist comparisons ran with `scan_en` at 0 and do not compare the
