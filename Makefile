@@ -116,7 +116,7 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 # reports at placement
 report: $(BUILD)/report.txt
 
-$(BUILD)/report.key: $(BUILD)/place.odb flow/report.tcl flow/picture.py scripts/clock_estimate.py $(LIBS) $(SDC) FORCE
+$(BUILD)/report.key: $(BUILD)/place.odb flow/report.tcl flow/picture.py flow/drawing.py scripts/clock_estimate.py $(LIBS) $(SDC) FORCE
 	$(call key)
 
 $(BUILD)/report.txt: $(BUILD)/report.key
@@ -132,7 +132,7 @@ $(BUILD)/clock.key: $(BUILD)/place.odb flow/clock.tcl $(LIBS) $(SDC) FORCE
 
 $(BUILD)/clock.odb: $(BUILD)/clock.key
 	$(call openroad,flow/clock.tcl,clock)
-	@grep "^taps:\|^clk insertion" $(BUILD)/clock.log
+	@grep "^trunk:\|insertion" $(BUILD)/clock.log
 
 # setup and hold repair with the built tree
 repair: $(BUILD)/repair.odb
@@ -175,7 +175,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 # final database, netlist, GDS, parasitics and timing at each corner
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.key: $(BUILD)/eco.odb flow/final.tcl flow/gds.py flow/layout.py flow/extract.tcl flow/final_report.tcl $(LIBS) $(SDC) FORCE
+$(BUILD)/final.key: $(BUILD)/eco.odb flow/final.tcl flow/gds.py flow/layout.py flow/drawing.py flow/extract.tcl flow/final_report.tcl \
+  scripts/clock_map.tcl scripts/clock_map.py $(LIBS) $(SDC) FORCE
 	$(call key)
 
 $(BUILD)/final.gds: $(BUILD)/final.key
@@ -190,6 +191,8 @@ $(BUILD)/final.gds: $(BUILD)/final.key
 	  done; \
 	done
 	$${PYTHON_EXE:-python3} flow/layout.py $@ $(BUILD)/layout.png
+	CHECK_DB=$(BUILD)/final.odb CHECK_MAP=$(BUILD)/clock_map.csv $(OPENROAD) scripts/clock_map.tcl > $(BUILD)/clock_map.log 2>&1 || (tail -5 $(BUILD)/clock_map.log; exit 1)
+	$${PYTHON_EXE:-python3} scripts/clock_map.py $(BUILD)/clock_map.csv $(BUILD)/clock_map.png
 
 # hand-off views: abstract, timing model of each corner, netlist, parasitics, constraints and GDS
 views: $(BUILD)/views/views.done

@@ -302,13 +302,20 @@ Clock tree
 ----------
 
 ``clk`` reaches 4,674 register clock pins through 50 clock gates, and 16 macro
-clock pins, over the whole core. The farthest sinks lie about 2.9 mm from the
-pin in Manhattan distance, which an ordinary tree at the slow corner cannot
-reach within the specification's 3.5 ns of insertion delay. The trunk is
-therefore built by ``flow/clock.tcl``, and the tree builder works only below
-it.
+clock pins, over the whole core. ``ring_clk`` reaches 1,531 register clock
+pins through 3 clock gates. The farthest sinks lie about 2.9 mm from the pins
+in Manhattan distance. At ss_100C_1v60 a clkbuf_16 costs about 0.19 ns plus
+1.1 ns for every pF that it drives, and its edge reaches the clock-path limit
+of 0.225 ns at about 0.14 pF, so the distance sets the number of stages. Both
+trunks are therefore built by ``flow/clock.tcl`` from buffers that each drive
+at most 0.11 pF at placement, wire and pins, and the tree builder works only
+below them. The wire is planned at 0.18 fF/um along the band, where the
+trunk runs on met3, and 0.15 fF/um up and down on met4. The extracted trunk
+nets of run 26 carried 0.20 to 0.22 and 0.16 fF/um. The planning figures are
+a little lower, since the reach of each buffer sets the number of stages to
+the far taps.
 
-.. list-table:: Clock distribution of ``clk``
+.. list-table:: Clock distribution
    :header-rows: 1
 
    * - Level
@@ -316,93 +323,97 @@ it.
      - Place
      - Drives
    * - root
-     - ``clock_trunk_root``, clkbuf_16
-     - under the pin, in the north die-edge channel
-     - 700 um down the channel between the stack and fixed row buffers to
-       the middle of the centre band, then 730 um east and west to the half
-       buffers; the feeds of the channel taps
-   * - half
-     - ``clock_trunk_half0``, ``clock_trunk_half1``, clkbuf_16
-     - centre band, a quarter of the core from each side
-     - the four taps of its half, over 1,100 um of the band
+     - ``clock_trunk_root``, ``clock_ring_root``, clkbuf_16
+     - 600 um above the band, about 120 um below the pin
+     - the run down to the band, and the west and east band buffers
+   * - band
+     - ``clock_trunk_west``, ``_east``, ``clock_trunk_branchN``,
+       ``clock_ring_*``, clkbuf_16
+     - along the middle of the centre band
+     - an express buffer as far out as 0.11 pF allows (about 490 um), and up
+       to two local groups, each on its own buffer at its nearest drop or on
+       the band buffer itself while the load allows
+   * - strip run
+     - ``clock_trunk_strip8`` to ``11``, ``clock_ring_strip8`` to ``11``
+     - in the band at the strip's tap
+     - up or down the west or east strip to that tap's branches
    * - tap
-     - ``clock_tap0`` to ``clock_tap7``, clkbuf_16
-     - middle of the centre band, every 365 um
-     - the clock gates and the register buffer of its region, all beside it
-   * - channel tap
-     - ``clock_tap_north0`` and ``1``, ``clock_tap_south0`` and ``1``,
-       clkbuf_16, fed through ``clock_trunk_north`` and ``clock_trunk_south``
-     - die-edge channels
-     - the ``clk0`` pins of two macros, along the channel
+     - ``clock_tapN_M``, clkbuf_8
+     - at the eight band taps, every 362 um
+     - at most ten branches each, about 0.06 pF
    * - branch
-     - clock gates (sdlclkp_4) and ``clock_tapN_registers`` (clkbuf_8)
+     - clock gates (sdlclkp_4) and ``clock_tapN_registersM``,
+       ``clock_ring_tapN_registersM`` (clkbuf_8)
      - beside the tap
-     - a tree from the tree builder, down to the registers
+     - at most 60 sinks, through a tree root (clkbuf_16) beside it and one
+       level of leaves
+   * - channel tap
+     - ``clock_tap_north0`` to ``3``, ``clock_tap_south0`` to ``3``, clkbuf_8
+     - in the die-edge channel beside each macro
+     - one macro ``clk0`` pin, fed along the channel from ``clock_trunk_north``
+       and ``clock_trunk_south`` in the band
+   * - read clock
+     - ``clock_readN``, clkbuf_4, fed by ``clock_read_feedN``
+     - beside each macro's ``clk1`` pin
+     - one ``clk1`` pin
 
 The trunk nets carry a non-default rule of double width and spacing (0.6 um
 and 0.6 um) on met3 and met4, and every clock net is routed on those two
-layers. Each channel tap serves two macros, since one tap for a whole row
-left the north row's ``clk0`` pins at 0.9 ns of slew at the slow corner over
-1,600 um of channel (run 14). Each sink goes to its nearest tap, and none lies more than 411 um from
-it. A clock gate whose registers lie under several taps is cloned, one copy
-for each tap, with the same enable and ``scan_en``, so that no gated branch
-crosses the die, and a group of more than 120 registers is cut by height
-between two or more copies, so that no gated tree needs more than two levels.
-The copies are named after their original with ``_tapN`` added. Registers that
-no gate enables hang on one clkbuf_8 per tap, ``clock_tapN_registers``. Each
-macro's ``clk1`` pin has a clkbuf_4 of its own beside it (``clock_readN``),
-fed from the nearest tap. A leaf of the register tree would have been nearer,
-but every leaf near the macros is behind a clock gate, which would gate the
-read port with it. For the tree builder each branch output carries a clock of
-its own while it runs, so that it builds below the branches and leaves the
-trunk alone. Its buffers are clkbuf_4, clkbuf_8 and clkbuf_16, with leaves of
-up to 30 sinks within 80 um. Within 100 um, 25 clock pins saw up to 172 ps of
-slew at the typical corner after routing (run 14), against the 150 ps that
-sign-off allows.
+layers. A straight run (``spine`` in the script) adds a repeater wherever
+the next drop would take its net over 0.11 pF. Along the band each side is
+built from the band buffer outwards: drops that the buffer can drive hang on
+it, and otherwise it drives an express buffer for the drops beyond its reach
+and hangs the nearer ones on itself or on local buffers. The pixel clock's
+tap buffers are clkbuf_8, whose input is half that of a clkbuf_16, which
+keeps the band runs light. The ring's branches hang on its band runs
+directly.
 
-Every branch and each channel tap is then balanced at the slow corner. The
-mean arrival at the sinks of each is raised to that of the latest branch by
-clkbuf_2 cells in front of it, each worth about 0.25 ns, and a branch within
-0.2 ns of the latest is left alone. The channel taps take the most, since they
-drive only macro pins, and so do the read clock buffers. The balancing puts
-the macro pins at the registers' mean arrival, as the plan asks of hanging
-them on the register tree.
+Each sink goes to its nearest tap. A clock gate whose registers lie under
+several taps is cloned, one copy for each tap, with the same enable and
+``scan_en``, and a group of more than 60 registers is cut by height between
+copies. Registers that no gate enables hang on clkbuf_8 branches of up to 60
+sinks, cut the same way. The ring's branches hang on its trunk directly,
+since no tap holds more than a few of them. For the tree builder each branch
+output carries a clock of its own while it runs, so that it builds below the
+branches and leaves the trunk alone. Its buffers are clkbuf_4, clkbuf_8 and
+clkbuf_16, with leaves of up to 30 sinks within 80 um. Within 100 um, 25
+clock pins saw up to 172 ps of slew at the typical corner after routing
+(run 14), against the 150 ps that sign-off allows.
 
-``ring_clk`` has an ordinary tree from its pin, since its registers and ports
-have 50 ns and no budget that the tree could break. Its two large gated trees
-span the band, and with leaves as large as those of the pixel tree their
-clock pins saw up to 0.35 ns of slew at the typical corner, against the 150 ps
-that sign-off allows. Its leaves are therefore held to 16 sinks within 50 um.
+The tree builder moves each branch to its sinks. Left there, the tap nets
+ran up to 0.27 ns of slew at ss, so each branch goes back beside its tap
+with its tree's root buffer next to it, and the clkbuf_16 root then drives
+the run to the sinks. A root with more than five leaves gets a twin beside
+it for the eastern half, since eight leaves over a long run took its edge to
+0.25 ns. A branch of one or two sinks, which gets no tree, gets a clkbuf_8
+of its own beside it to drive them, since a gate moved to its sinks hung a
+long stub on its tap net (0.29 ns at ss in run 27).
 
-.. list-table:: ``clk`` at ss_100C_1v60, estimated from placement (``make clock``)
-   :header-rows: 1
+Each macro's ``clk0`` pin has a channel tap of its own, since one tap for
+two macros left the pins at 0.37 ns of slew at ss (run 21). The runs that feed
+them are held to 0.10 pF a net, since they carry only early macro clocks and
+at 0.11 pF their routed nets reached 0.235 ns (run 27). Each ``clk1`` pin
+has a clkbuf_4 beside it (``clock_readN``), fed from the band through one
+feed for the two macros of a column. A leaf of the register tree would have
+been nearer, but every leaf near the macros is behind a clock gate, which
+would gate the read port with it.
 
-   * - Figure
-     - Value
-     - Limit
-   * - trunk arrival at the tap outputs
-     - about 2.0 ns
-     - 1.6 ns
-   * - insertion delay, earliest and latest sink
-     - 3.05 to 3.51 ns
-     - 3.5 ns
-   * - skew, macro pins included
-     - 0.45 ns
-     - 0.6 ns
-
-The trunk takes about 0.4 ns a level more than the plan's 1.6 ns allowed,
-since each clkbuf_16 drives 0.15 to 0.3 pF of double-width wire from an input
-slew of 0.25 to 0.4 ns. The latest branch is the clock gate of the pending
-configuration register, whose 238 registers need a tree of three levels. The
-routed figures are given under Results.
+Every branch, read clock and channel tap is then balanced at the slow
+corner, each clock on its own. The mean arrival at the sinks of each is
+raised to that of the latest branch of its clock by clkbuf_2 cells in front
+of it, each worth about 0.25 ns, and a branch within 0.2 ns of the latest is
+left alone. The channel taps and read clocks take the most, since they drive
+only macro pins. The balancing puts the macro pins at the registers' mean
+arrival, as the plan asks of hanging them on the register tree.
 
 ``scripts/clock_estimate.py`` estimates insertion delay and skew before the
 tree is built, from the placed sinks and the slow Liberty file, for
-``make report``. It puts one tap in each tile of 500 by 500 um that holds
-sinks, routes the trunk to it along the plan, times the repeaters from the
-Liberty tables with the wire load of double-width met4 (0.078 ohm/um,
-0.18 fF/um), and assumes a clkbuf_8 tree with a fan-out of 12 and one clock
-gate ahead of every register below each tap.
+``make report``. It times repeaters from the Liberty tables with the wire
+load of double-width met4 (0.078 ohm/um, 0.18 fF/um), and assumes a clkbuf_8
+tree with a fan-out of 12 and one clock gate ahead of every register below
+each tap. The clock stage prints each clock's insertion and skew at ss with
+the 5% derate from the placed tree, and the routed figures are given under
+Results.
 
 Clock-path slew limit
 ---------------------

@@ -37,13 +37,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # clock balance
-# the balancing after the tree was set on placement estimates, and on the routed wires a few balanced branches came
-# out the latest of their clock, over the requirements' 3.5 ns of insertion at ss (run 17: clk 3.52 ns under a
-# stepper gate behind a balance buffer, ring_clk 3.55 ns behind two of the tree builder's delay buffers); so, measured
-# on the extracted wires without the OCV derate, the balance buffer above the latest sink is taken out while the latest
-# sink lies over 3.40 ns and the clock's spread stays within 0.50 ns, each removal taken as lowering every sink below
-# it by the buffer's own delay
-unset_timing_derate
+# the balancing after the tree was set on placement estimates, and on the routed wires a balanced branch can come out
+# the latest of its clock (run 17: a stepper gate behind a balance buffer at 3.52 ns of insertion at ss); so, measured
+# on the extracted wires with the OCV derate, the balance buffer above the latest sink is taken out while the latest
+# sink lies over 3.15 ns and the clock's spread stays within 0.50 ns, each removal taken as lowering every sink below
+# it by the buffer's own delay; run 26 routed with 3.47 ns behind up to five balance buffers set on placement
+# estimates, where the latest branch without them reached about 3.2 ns
 proc clock_fanout {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -95,7 +94,7 @@ foreach port {clk ring_clk} {
       set earliest [expr {min($earliest, $value)}]
     }
     puts [format "eco: %s latest %.3f ns at %s, spread %.3f ns" $port $latest $latest_sink [expr {$latest - $earliest}]]
-    if {$latest <= 3.40} break
+    if {$latest <= 3.15} break
     # the balance buffer above the latest sink whose removal lowers it most within the spread
     set choice {}
     dict for {name item} $below {
@@ -132,13 +131,6 @@ foreach port {clk ring_clk} {
   }
 }
 puts "eco: $bypassed balance buffers taken out"
-set sdc_file [open flow/sdc/sld_decoder_func.sdc]
-foreach line [split [read $sdc_file] "\n"] {
-  if {[string match "set_timing_derate *" $line]} {
-    eval $line
-  }
-}
-close $sdc_file
 
 # clock leaves
 # a leaf whose clock pins see more than 0.20 ns of slew at ss, about 125 ps at tt, gets a twin on the same input

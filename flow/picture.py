@@ -2,7 +2,8 @@ import csv
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from drawing import new_layout, save_picture
 
 instances_path, picture_path = sys.argv[1:3]
 
@@ -18,11 +19,8 @@ units = [
     ("u_output", "#ff7f0e"),
 ]
 
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("sld_decoder")
 styles = units + [("logic", "#b0b0b0"), ("macro", "#505a78"), ("die", "#000000")]
-layers = {name: layout.layer(number + 1, 0) for number, (name, _) in enumerate(styles)}
+layout, top, layers = new_layout("sld_decoder", styles)
 
 die = [0, 0, 0, 0]
 with open(instances_path) as handle:
@@ -38,22 +36,4 @@ with open(instances_path) as handle:
         top.shapes(layers[layer]).insert(box)
 top.shapes(layers["die"]).insert(db.Box(*die))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = view.cellview(index).layout().cell("sld_decoder")
-for number, (name, colour) in enumerate(styles):
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number + 1}/0@1"
-    node.fill_color = int(colour[1:], 16)
-    node.frame_color = int(colour[1:], 16)
-    node.dither_pattern = 1 if name == "die" else 0
-    if name == "die":
-        node.fill_color = 0xffffff
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-view.save_image(picture_path, 800, 400)
+save_picture(layout, "sld_decoder", styles, picture_path, 800, 400)

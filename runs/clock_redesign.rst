@@ -54,3 +54,75 @@ builder's upper levels run at 0.37 to 0.45 ns.
      - 3.486
      - 0.316
      - 0.450
+
+Run 24: repeated runs from the centre
+-------------------------------------
+
+The trunk was rebuilt so that no clkbuf_16 drives more than 0.10 pF at
+placement (0.15 fF/um of trunk wire): a root under the pin, a run down the
+channel to west and east buffers in the band, and a run along each side of
+the band that adds a repeater wherever the next drop would take its net over
+the load. Each tap got clkbuf_16 tap buffers of at most ten branches, and
+each branch at most 90 sinks. At placement (``make clock``, ss with the
+derate) it was worse than run 21:
+
+.. code-block:: text
+
+   clk insertion 3.448 to 3.716 ns over 4690 sinks, skew 0.268 ns
+   ring_clk insertion 3.786 to 4.203 ns over 1531 sinks, skew 0.417 ns
+
+The path to the west strip tap passed eleven stages of 0.28 to 0.36 ns. Every
+drop along a run (tap buffers, read feeds, strip feeds) took part of its load,
+so the west run needed four repeaters for 1,250 um, and the ring's run from its
+pin at x = 2,524 um reached the west end after seven.
+
+Run 25: split at each buffer
+----------------------------
+
+The band runs were replaced by a tree that splits the drops at each buffer and
+places each part's buffer at the part's nearest end: clk 3.100 to 3.333 ns and
+ring_clk 3.590 to 3.840 ns at placement. Halving by count still took the ring
+six levels to the west end, and the first split at the centre shared one
+buffer's load between both sides.
+
+Run 26: express and local buffers, branches kept at their taps
+--------------------------------------------------------------
+
+Three changes gave the structure that stands. The root moved 150 um down the
+channel, so that its run to the band fits one load, and it drives a west and an
+east buffer of its own. Each side of the band is built outwards: an express
+buffer as far out as the load allows for the far drops, and up to two local
+buffers for the near ones. Branches were cut at 60 sinks, so that each tree
+root drives at most a few leaves.
+
+The tree builder moves the root of each clock it builds, here each branch, to
+its sinks: a gate placed beside tap 5 at (2,006, 755) ended at (1,965, 522),
+and the tap nets ran to 0.27 ns of slew at ss. Each branch now goes back beside
+its tap after the tree is built, with its tree root next to it, and a root with
+more than five leaves gets a twin. At placement:
+
+.. code-block:: text
+
+   clk insertion 2.898 to 3.193 ns over 4690 sinks, skew 0.295 ns
+   ring_clk insertion 2.864 to 3.175 ns over 1531 sinks, skew 0.311 ns
+   clock_slew: ss_100C_1v60 clk pins 7528, worst 0.214 ns ..., over 0
+   clock_slew: ss_100C_1v60 ring_clk pins 2310, worst 0.193 ns ..., over 0
+
+Routed (``route.odb`` with its extracted SPEF, before the ECO) the figures
+rose:
+
+.. code-block:: text
+
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.472 ns, earliest 3.034 ns, skew 0.438 ns
+   clocks: ss_100C_1v60 ring_clk ... insertion with the 5% derate 3.468 ns, earliest 3.000 ns, skew 0.469 ns
+   clock_slew: ss_100C_1v60 clk pins 7528, worst 0.268 ns ..., over 42
+   FAIL ss_100C_1v60 clk clock_trunk_east/X slew 0.258 ns over 0.225 ns
+
+Two causes showed in the paths. The latest sinks of both clocks sat behind
+three and five balance buffers, which the balancing had set on placement
+estimates: without them the same branches arrived at about 2.7 ns. And the
+band runs carried 0.20 to 0.22 fF/um on met3 against the 0.15 fF/um planned
+(``clock_trunk_east_clk`` 0.13 pF of wire against 0.09 pF estimated), while
+the runs down the channels on met4 matched the estimate within 10%. The ECO
+took out 15 balance buffers down to its threshold of 3.40 ns and was stopped
+there, since the next run carried both fixes.

@@ -22,3 +22,6 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 21,ECO: channel taps left as balanced; SIGNOFF PASS; insertion 3.468 and 3.486 ns,signoff,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,eco_rounds.rst
 22,clean rebuild by make signoff at commit 6a7ee15 (1 h 22 min); same figures as run 21,signoff,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,clean_rebuild.rst
 23,run 21 judged again: insertion with the 5% OCV derate and the new 0.225 ns clock-path slew limit; both checks fail,checks,33298,45977,49.9,0.617,0.0,0.065,0,0,4080539,clock_redesign.rst
+24,clock trunk of repeated runs from the centre; clk 3.448-3.716 ns and ring_clk 3.786-4.203 ns at placement with the derate,clock,33298,,,,,,,,4080539,clock_redesign.rst
+25,band tree split at each buffer; clk 3.100-3.333 ns and ring_clk 3.590-3.840 ns at placement,clock,33298,,,,,,,,4080539,clock_redesign.rst
+26,express and local band buffers; branches back at their taps; routed 3.472/3.468 ns with the derate and 42 clock pins over 0.225 ns; stopped in the ECO,route,33298,,,,0.465,0.0,0.066,0,,4080539,clock_redesign.rst
