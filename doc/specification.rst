@@ -556,6 +556,17 @@ that no chain crosses a domain. In ``scan_mode`` the reset synchronizers are
 bypassed by the reset ports and the macros are deselected. No chain ends on
 a synchronizer's first stage.
 
+Size
+----
+
+The plan's figure of about 38,000 placed cells holds for no accepted degree.
+Synthesis counted 33,245 cells at D = 2 and 41,706 at D = 3, and degree 3
+placed to 49,064 cells (run record *First placements*). Degree 4 synthesizes
+to 50,317 cells (implementation notes, section *Synthesis*). The block is
+built at D = 2, the smallest degree that the requirements accept, with 33,298
+synthesized and 45,977 placed cells in run 21. The count cannot come nearer
+to 38,000 without cutting function.
+
 Floorplan and power grid
 ------------------------
 

@@ -16,12 +16,12 @@ SCAN_CHAINS ?= $(CHECK_OUT)/scan_chains.txt
 # the final netlist once the flow writes it, else one written here from the newest database
 SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_OUT)/final.v) $(CHECK_WORK)/scan/netlist.v)
 
-.PHONY: checks scan-shift reset-state clock-insertion clock-slew floorplan-shape
+.PHONY: checks scan-shift reset-state clock-insertion clock-slew floorplan-shape model-compare
 
 # every check runs even after a failure, so that one run reports them all
 checks:
 	@status=0; \
-	for check in scan-shift reset-state clock-insertion clock-slew floorplan-shape; do \
+	for check in scan-shift reset-state clock-insertion clock-slew floorplan-shape model-compare; do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$check || { echo "checks: FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -80,3 +80,21 @@ floorplan-shape:
 	CHECK_DB=$(FLOORPLAN_DB) $(CHECK_OPENROAD) scripts/floorplan_shape.tcl > $(CHECK_WORK)/floorplan.log 2>&1; \
 	  status=$$?; grep "^floorplan:\|^FAIL\|rror" $(CHECK_WORK)/floorplan.log; \
 	  test $$status -eq 0 && grep -q "^floorplan: .* utilization" $(CHECK_WORK)/floorplan.log
+
+# hand-off timing model against flat timing of the final layout, by port group, one corner a session
+MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# the derate that the top puts on the model's arcs, early and late, since the model carries the block's own
+MODEL_DERATE ?= 0.904762 1.0
+
+model-compare:
+	@mkdir -p $(CHECK_WORK)/model_compare
+	@status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	  log=$(CHECK_WORK)/model_compare/$$corner.log; \
+	  export VIEW_CORNER=$$corner COMPARE_OUT=$(CHECK_OUT) COMPARE_WORK=$(CHECK_WORK)/model_compare COMPARE_DERATE="$(MODEL_DERATE)"; \
+	  COMPARE_SIDE=flat $(CHECK_OPENROAD) scripts/model_compare.tcl > $$log 2>&1 \
+	    && COMPARE_SIDE=model timeout 1800 sta -no_init -exit -threads 4 scripts/model_compare.tcl >> $$log 2>&1 || status=1; \
+	  grep "^model_compare:\|^FAIL\|rror" $$log; \
+	  grep -q "^model_compare: $$corner PASS" $$log || status=1; \
+	done; \
+	exit $$status

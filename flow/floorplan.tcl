@@ -91,7 +91,8 @@ foreach inst [$block getInsts] {
 # the other north pins stand over the strips, clear of that channel
 set trunk_x [expr {$row_left + 2 * $width + 1.5 * $channel}]
 set die_top [um [$die yMax]]
-place_pin -pin_name clk -layer met2 -location [list $trunk_x $die_top] -pin_size {0.28 2.0}
+# the pin is 2 um long and place_pin centres it on the location, so the location stands 1 um inside the edge
+place_pin -pin_name clk -layer met2 -location [list $trunk_x [expr {$die_top - 1.0}]] -pin_size {0.28 2.0}
 # the stack bus enters level with the centre band, where the input stage stands; spread over the whole west edge,
 # its nets gathered along the edge and overflowed the first column of gcells
 set_io_pin_constraint -region left:[expr {$south_top + 10}]-[expr {$north_bottom - 10}] -pin_names [get_ports stk_*]
