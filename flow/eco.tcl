@@ -40,9 +40,10 @@ remove_fillers
 # the balancing after the tree was set on placement estimates, and on the routed wires a balanced branch can come out
 # the latest of its clock (run 17: a stepper gate behind a balance buffer at 3.52 ns of insertion at ss); so, measured
 # on the extracted wires with the OCV derate, the balance buffer above the latest sink is taken out while the latest
-# sink lies over 3.15 ns and the clock's spread stays within 0.50 ns, each removal taken as lowering every sink below
-# it by the buffer's own delay; run 26 routed with 3.47 ns behind up to five balance buffers set on placement
-# estimates, where the latest branch without them reached about 3.2 ns
+# sink lies over 3.15 ns and the clock's spread stays within 0.55 ns, or does not grow, each removal taken as lowering
+# every sink below it by the buffer's own delay; run 26 routed with 3.47 ns behind up to five balance buffers set on
+# placement estimates, where the latest branch without them reached about 3.2 ns, and run 28 stopped at 3.51 ns with
+# a spread of 0.535 ns that no removal could bring within 0.50 ns
 proc clock_fanout {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -106,7 +107,7 @@ foreach port {clk ring_clk} {
       }
       set values [dict values $trial]
       set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-      if {$spread <= 0.50 && ($choice eq {} || $delay > [lindex $choice 1])} {
+      if {($spread <= 0.55 || $spread <= $latest - $earliest) && ($choice eq {} || $delay > [lindex $choice 1])} {
         set choice [list $name $delay $trial]
       }
     }
