@@ -232,7 +232,7 @@ Pins
      - Edge
      - Place
      - Layer
-   * - ``stk_*`` (246)
+   * - ``stk_*`` (245)
      - west
      - level with the centre band, y = 480 to 966 um
      - met3
@@ -257,7 +257,7 @@ Pins
 
 No pin other than ``clk`` stands over the channel that carries the trunk.
 Chain 7 is on ``ring_clk``, so its ports stand with the ring ports. The stack
-bus first spread over the whole west edge, and its 246 nets gathered along the
+bus first spread over the whole west edge, and its 245 nets gathered along the
 edge into the band, where they overflowed the first column of gcells (run
 record *First routes at degree 2*). It now enters level with the band, at a
 pitch of about 2 um.
@@ -628,11 +628,12 @@ Hand-off views
        merges the cells' and the macro's GDS
    * - abstract
      - ``sld_decoder.lef``
-     - ``write_abstract_lef``
+     - ``write_abstract_lef`` with every occupied layer obstructed, then the
+       met5 obstruction cut to the bands between the supply straps
    * - timing models
      - ``sld_decoder_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
      - ``write_timing_model``, one OpenROAD session for each corner with that
-       corner's Liberty alone
+       corner's Liberty files alone, read as early and late copies
    * - netlist
      - ``sld_decoder.v``
      - ``write_verilog``
@@ -645,8 +646,25 @@ Hand-off views
 
 The timing models are written from the functional SDC with ``timing_model``
 set, which leaves out the driving cell, since the top times its own drivers
-into the block. The derates stay in, the macros' 10% among them. A second corner loaded in the same session would give the fast
-model the slow corner's clock-to-output, which hides hold misses at the top.
+into the block. ``write_timing_model`` sets the SDC's derates aside, which
+left the models of run 21 up to 0.46 ns optimistic on the inputs. The cell
+and macro Liberty files are therefore read as run-time copies with their
+delay tables scaled by the derates, 0.95 and 1.05 for the cells and 0.90 and
+1.10 for the macros, as ``-min`` and ``-max`` libraries. The top then gives
+the model's arcs an early derate of 0.904762 (0.95 / 1.05) and no late
+derate, and times it with a propagated clock. The SDC is read before the
+SPEF, since models written with the SPEF first gave clock-to-output arcs up
+to 0.14 ns longer than the flat analysis (run 27). A second corner loaded in
+the same session would give the fast model the slow corner's clock-to-output,
+which hides hold misses at the top. ``make model-compare`` times every port
+group on the model and on the flat layout at ss_100C_1v60 and ff_n40C_1v95
+and fails where they differ by more than 20 ps.
+
+The supply pins are the met5 straps, so the abstract's met5 obstruction is
+cut to the bands between them, held 1.6 um off each strap, and the top's
+met5 straps can land on the block's. The constraints of each mode are
+written after the ss SPEF is read, so that the register at the mean clock
+arrival, from which the port budgets count, is chosen on extracted wires.
 The GDS carries the pins on the pin purpose of their metal (met2 for the north
 edge, met3 for the west and east edges) with a label each, and ``flow/gds.py``
 fails if a port has no label.
@@ -656,7 +674,8 @@ Sign-off
 
 ``make signoff`` builds every stage from the kit on, the views, and the
 checks of ``flow/checks.mk`` (scan shift through every chain, four-state
-reset, clock insertion and skew, clock slew, floorplan shape), then runs
+reset, clock insertion and skew, clock-path slew, floorplan shape, timing
+model against flat timing), then runs
 ``signoff run signoff/sld_decoder.toml -j 12`` into
 ``build/signoff/sld_decoder``. The open items stand in ``signoff/pending`` with
 their figures, and ``runs/signoff.csv`` holds the recorded figures. From a

@@ -49,9 +49,9 @@ foreach {source name early late} [list $cell_lib cells 0.95 1.05 $macro_lib macr
 read_db $out/final.odb
 set ::clock_tree_built 1
 set ::timing_model 1
-# the port budgets count from the register at the mean clock arrival, which is chosen when the SDC is read, so the
-# extracted wires come first
-read_spef $out/views/sld_decoder_$corner.spef
+# the constraints come before the extracted wires, since a model written with the wires read first gave clock to
+# output arcs up to 0.14 ns longer than the flat analysis of the same layout (run 27)
 read_sdc flow/sdc/sld_decoder_func.sdc
+read_spef $out/views/sld_decoder_$corner.spef
 
 write_timing_model -library_name sld_decoder_$corner -cell_name sld_decoder $out/views/sld_decoder_$corner.lib
