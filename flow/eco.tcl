@@ -188,6 +188,50 @@ foreach inst [$block getInsts] {
 global_connect
 puts "eco: $twins clock leaves twinned"
 
+# tree roots
+# a tree root whose leaves see more than 0.20 ns of slew at ss gets a twin beside it for the eastern half of its
+# leaves, so that no leaf gains a stage (run 29: a root with four leaves over a long run at 0.225 ns)
+set root_twins 0
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match *_twin [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set worst 0.0
+  set other 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_inst [$load getInst]
+    if {[string match clkload* [$load_inst getName]]} continue
+    if {![string match *clkbuf* [[$load_inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} {
+      set other 1
+      break
+    }
+    lassign [$load getAvgXY] found x y
+    lappend leaves [list $x $load]
+    set worst [expr {max($worst, [get_property [get_pins [$load_inst getName]/A] slew_max])}]
+  }
+  if {$other || [llength $leaves] < 2 || $worst <= 0.20} continue
+  set leaves [lsort -integer -index 0 $leaves]
+  lassign [$inst getLocation] x y
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  $twin setLocation [expr {$x + [$block getDefUnits] * 6}] $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach item [lrange $leaves [expr {[llength $leaves] / 2}] end] {
+    [lindex $item 1] disconnect
+    [lindex $item 1] connect $twin_net
+  }
+  puts [format "eco: twin for tree root %s, %d of %d leaves, %.3f ns at ss" [$inst getName] \
+    [expr {[llength $leaves] - [llength $leaves] / 2}] [llength $leaves] $worst]
+  incr root_twins
+}
+global_connect
+puts "eco: $root_twins tree roots twinned"
+
 # clock gates with one or two loads
 # a gate copy whose few loads lie far from its tap drives them over a long wire (run 19: a ring_clk gate with one
 # register, 160 ps at tt), so a gate whose loads see more than 0.20 ns at ss moves half way towards them, which
