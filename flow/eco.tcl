@@ -189,11 +189,12 @@ global_connect
 puts "eco: $twins clock leaves twinned"
 
 # tree roots
-# a tree root whose leaves see more than 0.20 ns of slew at ss gets a twin beside it for the eastern half of its
-# leaves, so that no leaf gains a stage (run 29: a root with four leaves over a long run at 0.225 ns)
+# a root of the tree builder whose leaves see more than 0.20 ns of slew at ss gets a twin beside it for the eastern
+# half of its leaves, so that no leaf gains a stage (run 29: a root with four leaves over a long run at 0.225 ns);
+# the trunk is left alone, since a twin of its root doubled the run to the band and took it to 0.241 ns (run 31)
 set root_twins 0
 foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match *_twin [$inst getName]]} continue
+  if {![string match clkbuf_0_* [$inst getName]] || [string match *_twin [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
   set leaves {}
