@@ -126,3 +126,86 @@ band runs carried 0.20 to 0.22 fF/um on met3 against the 0.15 fF/um planned
 the runs down the channels on met4 matched the estimate within 10%. The ECO
 took out 15 balance buffers down to its threshold of 3.40 ns and was stopped
 there, since the next run carried both fixes.
+
+Run 27: planning figures from the extracted wires
+-------------------------------------------------
+
+The trunk was planned at 0.18 fF/um along the band and 0.15 fF/um up and down,
+the pixel clock's tap buffers became clkbuf_8, and a band buffer now hangs its
+nearest group of drops on itself while its load allows. The clk pin was moved
+inside the outline, so the flow ran from the floorplan. After the ECO
+(``make checks`` on the final database):
+
+.. code-block:: text
+
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.325 ns, earliest 2.991 ns, skew 0.334 ns
+   clocks: ss_100C_1v60 ring_clk ... insertion with the 5% derate 3.440 ns, earliest 3.156 ns, skew 0.283 ns
+   clock_slew: ss_100C_1v60 clk pins 7296, worst 0.295 ns at clock_delay13822/A, limit 0.225 ns, over 16
+   clock_slew: ss_100C_1v60 ring_clk pins 2323, worst 0.236 ns at clkbuf_2_0__f_u_ring.clock_gate_1.gated_clk_tap6_2/A, limit 0.225 ns, over 5
+
+Insertion passed. Three things broke the clock-path limit at ss: the runs that
+feed the channel taps (0.233 ns, their nets 0.13 pF routed), one tap net that
+carried long stubs to gate copies of one or two registers, which the flow had
+moved to their sinks (0.295 ns), and one ring tree root with four leaves. The
+sign-off run passed every check but ``record`` (``excepted_endpoints`` 6,638
+against 6,688 recorded from run 21), and ``make model-compare`` failed on every
+output by up to 0.14 ns, since the models had been written with the SPEF read
+before the SDC.
+
+Run 28: channel runs held lower, small branches on a buffer of their own
+------------------------------------------------------------------------
+
+The channel runs were held to 0.10 pF, a straight run now adds a repeater
+before a first drop that lies too far out, the roots stand 600 um above their
+band, and a branch of one or two sinks keeps its place beside the tap with a
+clkbuf_8 beside it that drives them. At placement clk read 3.147 ns and
+ring_clk 3.299 ns with the derate. Routed, two trunk pins read 0.226 ns, and
+the ECO stopped at once on ``clk``:
+
+.. code-block:: text
+
+   eco: clk latest 3.507 ns at u_config.pending\[670\]$_DFF_PN0_/CLK, spread 0.535 ns
+   eco: clk: no balance buffer above u_config.pending\[670\]$_DFF_PN0_/CLK can go within the spread
+
+The spread was already over the 0.50 ns that the ECO allowed after a removal,
+so none was taken. The ECO now takes a balance buffer out while the spread
+stays within 0.55 ns or does not grow. The run was stopped there.
+
+Run 29: the ECO on the routed database of run 28
+------------------------------------------------
+
+With that change the ECO took 49 balance buffers out. On the final database:
+
+.. code-block:: text
+
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.308 ns, earliest 2.967 ns, skew 0.342 ns
+   clocks: ss_100C_1v60 ring_clk ... insertion with the 5% derate 3.419 ns, earliest 3.157 ns, skew 0.262 ns
+   clock_slew: ss_100C_1v60 clk pins 7304, worst 0.225 ns at clkbuf_2_3__f_u_config.clock_gate_0.gated_clk_tap4/A, limit 0.225 ns, over 4
+   clock_slew: ss_100C_1v60 ring_clk pins 2323, worst 0.222 ns ..., over 0
+
+The four leaves of one tree root under the pending configuration's gate at
+tap 4 read 0.2251 ns. A variant with the band planned at 0.19 fF/um (run 30,
+started beside it) showed the same root at 0.229 ns before its ECO and was
+stopped. The ECO now twins a tree root whose leaves see more than 0.20 ns at
+ss, the twin standing beside it and taking the eastern half of its leaves, so
+that no leaf gains a stage.
+
+Run 31: tree roots twinned
+--------------------------
+
+The ECO of run 29 was run again with the twin rule for tree roots. It twinned
+seven buffers whose loads were all clock buffers, the four tree-builder roots
+that it was meant for among them, but also the trunk's root and its east
+buffer, since their loads too are clock buffers only:
+
+.. code-block:: text
+
+   eco: twin for tree root clkbuf_0_u_config.clock_gate_0.gated_clk_tap4, 2 of 4 leaves, 0.222 ns at ss
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.402 ns, earliest 2.893 ns, skew 0.508 ns
+   FAIL ss_100C_1v60 clk clock_trunk_east_twin/A slew 0.241 ns over 0.225 ns
+   FAIL ss_100C_1v60 clk clock_trunk_root_twin/X slew 0.239 ns over 0.225 ns
+
+A twin beside the root drives a run of its own down the channel, so the run's
+wire doubled instead of halving. The leaves under the twinned tree roots were
+all within the limit. The rule now twins only the tree builder's roots
+(``clkbuf_0_*``).

@@ -25,3 +25,8 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 24,clock trunk of repeated runs from the centre; clk 3.448-3.716 ns and ring_clk 3.786-4.203 ns at placement with the derate,clock,33298,,,,,,,,4080539,clock_redesign.rst
 25,band tree split at each buffer; clk 3.100-3.333 ns and ring_clk 3.590-3.840 ns at placement,clock,33298,,,,,,,,4080539,clock_redesign.rst
 26,express and local band buffers; branches back at their taps; routed 3.472/3.468 ns with the derate and 42 clock pins over 0.225 ns; stopped in the ECO,route,33298,,,,0.465,0.0,0.066,0,,4080539,clock_redesign.rst
+27,channel pin inside the outline; trunk planned at 0.18/0.15 fF/um; clkbuf_8 tap buffers; insertion 3.325/3.440 ns with the derate; 21 clock pins over 0.225 ns; model outputs 0.14 ns off,signoff,33298,46006,50.0,0.609,0.0,0.049,0,0,4080539,clock_redesign.rst
+28,channel runs at 0.10 pF; small branches on a clkbuf_8; ECO stopped on a spread of 0.535 ns at 3.507 ns,route,33298,,,,0.395,0.0,0.019,0,,4080539,clock_redesign.rst
+29,ECO on run 28 with the spread rule widened; insertion 3.308/3.419 ns; four leaves at 0.2251 ns,final,33298,,,0.592,0.0,,0,,4080539,clock_redesign.rst
+30,run 28 with the band planned at 0.19 fF/um; stopped in the ECO (same tree root at 0.229 ns routed),route,33298,,,,,,,0,,4080539,clock_redesign.rst
+31,ECO of run 29 with tree roots twinned; the trunk root twinned too: clk 3.402 ns with the derate and 5 trunk pins over 0.225 ns,signoff,33298,,,,,,,0,,4080539,clock_redesign.rst
