@@ -685,39 +685,42 @@ signoff*), of which the ECO took about 25 minutes and sign-off about 20.
 Results
 -------
 
-.. list-table:: Sign-off, run 21 (POLY_DEGREE 2, routed database after the ECO)
+.. list-table:: Sign-off, run 32 (POLY_DEGREE 2, routed database after the ECO)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - worst setup, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
-     - +0.617 / +4.048 / +4.557 ns
+     - +0.617 / +3.847 / +4.423 ns
      - 0
    * - worst hold, func, ss / tt / ff
-     - +0.269 / +0.151 / +0.065 ns
+     - +0.304 / +0.128 / +0.048 ns
      - 0
    * - worst setup and hold, shift, ss / ff
-     - +7.307 ns / +0.065 ns
+     - +7.493 ns / +0.048 ns
      - 0
    * - total negative slack, every mode and corner
      - 0
      - 0
-   * - ``clk`` insertion delay at ss, latest sink, without / with the 5% derate
-     - 3.468 / 3.642 ns
+   * - ``clk`` insertion delay at ss, latest sink, with / without the 5% derate
+     - 3.321 / 3.163 ns
      - 3.5 ns
-   * - ``ring_clk`` insertion delay at ss, latest sink, without / with the derate
-     - 3.486 / 3.660 ns
+   * - ``ring_clk`` insertion delay at ss, latest sink, with / without the derate
+     - 3.427 / 3.264 ns
      - 3.5 ns
-   * - skew at ss, ``clk`` / ``ring_clk`` (project's check)
-     - 0.365 / 0.301 ns
+   * - skew at ss with the derate, ``clk`` / ``ring_clk`` (project's check)
+     - 0.356 / 0.269 ns
      - 0.6 ns
    * - clock skew and port register skew (sign-off)
-     - 0.339 ns, 0.163 ns
+     - 0.339 ns, 0.134 ns
      - 0.6 ns, 0.5 ns
-   * - register clock-pin slew at tt, worst
-     - 128 ps
+   * - register clock-pin slew at tt, worst (sign-off)
+     - 134 ps
      - 150 ps
+   * - clock-path slew at ss, worst pin of ``clk`` / ``ring_clk`` (project's check)
+     - 0.217 / 0.22534 ns, one pin over
+     - 0.225 ns
    * - global-route overflow
      - 0
      - 0
@@ -728,18 +731,19 @@ Results
      - 0
      - 0
    * - power, workload (clock)
-     - 117.2 mW (13.3 mW)
+     - 118.4 mW (14.6 mW)
      -
    * - static IR drop
      - 0.045% (0.81 mV)
      - 3%
-   * - placed cells, utilization
-     - 45,977, 49.9%
+   * - placed cells
+     - 45,915
      -
 
 Figures that involve the macros rest on their typical-only view and are
 estimates. The IR drop is that of a grid fed at every met5 pin on the die
 edge, which is how the block's pins are given to sign-off. The insertion
-delays come from ``make checks`` (``scripts/clock_insertion.tcl``), the rest
-from ``signoff``. The ECO rounds that led to this layout are in the run record
-*ECO rounds on the routed database*.
+delays, skew and clock-path slew come from ``make checks``
+(``scripts/clock_insertion.tcl``, ``scripts/clock_slew.tcl``), the rest from
+``signoff``. The clock runs that led to this layout are in the run record
+*Clock distribution at ss with OCV*.

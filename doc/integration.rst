@@ -9,7 +9,7 @@ clocked by the 80 MHz pixel clock ``clk`` and by the 20 MHz ring clock
 ``ring_clk``, which are asynchronous to each other, and it is supplied by
 ``VDD`` and ``VSS`` on met5.
 
-Figures come from the layout of run 27 and its views unless another run is
+Figures come from the layout of run 32 and its views unless another run is
 named. Every timing figure of ``clk`` involves the macros, whose timing view
 is typical only and carries a 10% derate, and is an estimate. Every power and
 IR-drop figure rests on the macros' typical power view and is an estimate.
@@ -48,8 +48,8 @@ and without a driving cell on the inputs.
    * - timing model, one per corner
      - ``sld_decoder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
        ``_ff_n40C_1v95.lib``
-     - ``write_timing_model`` in functional mode, with the corner's SPEF
-       read before the SDC, on early and late copies of the corner's cell
+     - ``write_timing_model`` in functional mode, with the SDC read before
+       the corner's SPEF, on early and late copies of the corner's cell
        Liberty and of the macros' typical view whose delay tables carry the
        SDC's derates
      - the 5% derate on the block's wires, the shift mode, power, and any
@@ -91,7 +91,7 @@ Pins
 ----
 
 Signal pins lie on met2 (north edge) and met3 (west and east edges).
-Positions are the centres of the pin shapes in the abstract of run 27, in um
+Positions are the centres of the pin shapes in the abstract of run 32, in um
 from the block's lower left corner.
 
 .. list-table::
@@ -164,13 +164,13 @@ obstruction.
 Power
 -----
 
-.. list-table:: Power, workload run ``test=workload`` at tt_025C_1v80 in func (run 27, estimates)
+.. list-table:: Power, workload run ``test=workload`` at tt_025C_1v80 in func (run 32, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - total
-     - 118.3 mW
+     - 118.4 mW
    * - macros
      - 72.7 mW
    * - clock network
@@ -190,7 +190,7 @@ its met5 pin shapes. The specification allows 3% per rail (54 mV at 1.8 V).
 The drops of the block and of the top's grid add, so the top's grid keeps
 what the block leaves, measured at the block's met5 straps.
 
-.. list-table:: Static IR drop (run 27, estimates)
+.. list-table:: Static IR drop (run 32, estimates)
    :header-rows: 1
 
    * - Rail
@@ -220,12 +220,13 @@ Insertion delay is the arrival at the latest sink from the block's clock pin,
 on the extracted wires, with the edge that a sky130_fd_sc_hd__buf_4 gives
 the pin. The specification's limits of 3.5 ns of insertion delay and 0.6 ns
 of skew hold at ss_100C_1v60 with the 5% OCV derate, and both clocks meet
-them in run 27. The mean arrival is the sign-off's mean over the registers,
+them in run 32. The mean arrival is the sign-off's mean over the registers,
 midway between early and late, from which the port budgets count. It is
-counted from the input of that buf_4, which adds about 0.21 ns at
-ss_100C_1v60 against an ideal edge at the pin.
+counted from the input of that buf_4, which adds about 0.17 ns for ``clk``
+and 0.19 ns for ``ring_clk`` at ss_100C_1v60 against an ideal edge at the
+pin.
 
-.. list-table:: Clock insertion and skew, run 27
+.. list-table:: Clock insertion and skew, run 32
    :header-rows: 1
    :widths: 12 16 14 16 12 10 10 10
 
@@ -239,75 +240,79 @@ ss_100C_1v60 against an ideal edge at the pin.
      - Model's clock tree path, min / max (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 3.025
-     - 3.167 / 3.325
-     - 2.991
-     - 0.334
-     - 0.133
-     - 2.507 / 3.106
+     - 3.008
+     - 3.163 / 3.321
+     - 2.965
+     - 0.356
+     - 0.134
+     - 2.519 / 3.141
    * - ``ring_clk``
      - ss_100C_1v60
-     - 3.138
-     - 3.276 / 3.440
-     - 3.156
-     - 0.283
-     - 0.131
-     - 2.663 / 3.229
+     - 3.127
+     - 3.264 / 3.427
+     - 3.158
+     - 0.269
+     - 0.126
+     - 2.677 / 3.229
    * - ``clk``
      - tt_025C_1v80
-     - 1.680
-     - 1.771 / 1.859
-     - 1.649
-     - 0.211
-     - 0.084
-     - 1.383 / 1.738
+     - 1.669
+     - 1.768 / 1.856
+     - 1.638
+     - 0.218
+     - 0.085
+     - 1.394 / 1.758
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.730
-     - 1.812 / 1.903
-     - 1.730
-     - 0.173
-     - 0.079
-     - 1.463 / 1.789
+     - 1.725
+     - 1.818 / 1.909
+     - 1.719
+     - 0.191
+     - 0.092
+     - 1.459 / 1.801
    * - ``clk``
      - ff_n40C_1v95
-     - 1.116
-     - 1.177 / 1.236
-     - 1.099
-     - 0.138
-     - 0.051
-     - 0.924 / 1.158
+     - 1.111
+     - 1.176 / 1.235
+     - 1.092
+     - 0.143
+     - 0.052
+     - 0.932 / 1.171
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 1.148
-     - 1.206 / 1.266
-     - 1.146
-     - 0.121
-     - 0.057
-     - 0.971 / 1.191
+     - 1.145
+     - 1.212 / 1.272
+     - 1.138
+     - 0.134
+     - 0.066
+     - 0.968 / 1.202
 
 Mean arrival and port register skew are the sign-off's figures. The sink
 figures are the project's clock check, with the earliest sink and the skew
 taken with the derate. The last column holds the rising-edge
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models, which count from an ideal edge at the pin. The sign-off's own clock
-skew figure is 0.318 ns, and its register clock-pin slew at tt_025C_1v80 is
-133 ps against 150 ps.
+skew figure is 0.339 ns, and its register clock-pin slew at tt_025C_1v80 is
+134 ps against 150 ps.
 
 The SDCs hold every pin of both trees to a clock-path slew of 0.225 ns at
-every corner. In run 27 the project's slew check passes at tt_025C_1v80 and
-ff_n40C_1v95 and fails at ss_100C_1v60, on 16 ``clk`` pins (worst 0.295 ns,
-at the balance buffer ``clock_delay13822`` and the clock gates on its net,
-and up to 0.233 ns on the trunk) and 5 ``ring_clk`` pins (worst 0.236 ns).
-The macros' clock pins reach at most 0.104 ns there.
+every corner. In run 32 the project's slew check passes at tt_025C_1v80
+(worst 0.141 ns) and ff_n40C_1v95 (worst 0.104 ns) and fails at ss_100C_1v60
+on one pin, the input of the ``ring_clk`` band buffer
+(``clock_trunk_branch10/A``), at 0.22534 ns against 0.225 ns, which is
+0.34 ps over. It lies on a band run whose net carries two antenna diodes added by
+the router's antenna repair, and the trunk's load budget has no allowance
+for them. Every other pin is within the limit at ss_100C_1v60, the worst
+``clk`` pin is at 0.217 ns, and every macro clock pin is at most 0.102 ns.
+The miss is open.
 
 The reader's launching registers and the packer's capturing registers must
 be clocked at the block's mean arrival on the common root. With an ideal
-edge at the pin, that mean is about 2.82 ns for ``clk`` at ss_100C_1v60 (the
+edge at the pin, that mean is about 2.84 ns for ``clk`` at ss_100C_1v60 (the
 reference register's midway arrival). The model's ``max_clock_tree_path``
-for ``clk``, 3.10 ns for the rising and 3.09 ns for the falling edge, is
-about 0.28 ns above it. A top tree builder that balances the block's pin on
-that arc therefore clocks the block's registers about 0.28 ns before the
+for ``clk``, 3.14 ns for the rising and 3.11 ns for the falling edge, is
+about 0.3 ns above it. A top tree builder that balances the block's pin on
+that arc therefore clocks the block's registers about 0.3 ns before the
 top's own, which the stack inputs lose in setup and the outputs lose in hold
 at the packer. The top must balance the pin to the mean arrival instead.
 
@@ -319,10 +324,10 @@ constraints name the register nearest that mean as the reference pin of
 every port delay, its late arrival for maximum delays and its early arrival
 for minimum delays. The register is chosen when the constraints are read, so
 the view SDC is written with the ss_100C_1v60 SPEF read first, and it names
-``u_input.held_stack[79]$_DFF_P_`` for ``clk`` and
-``u_ring.shadow[44]$_DFF_P_`` for ``ring_clk``. On the extracted wires their
-midway arrivals equal the sign-off's means at ss_100C_1v60 (3.025 and
-3.138 ns) and lie within 10 ps of them at tt_025C_1v80 and ff_n40C_1v95, where
+``g_lane_back[1].u_triangulate.g_stage[0].rel_q[6]$_DFF_P_`` for ``clk`` and
+``u_ring.shadow[322]$_DFF_P_`` for ``ring_clk``. On the extracted wires their
+midway arrivals equal the sign-off's means at ss_100C_1v60 (3.008 and
+3.127 ns) and lie within 4 ps of them at tt_025C_1v80 and ff_n40C_1v95, where
 the same SDC is used. Sign-off drives every input with sky130_fd_sc_hd__buf_4
 and loads every output with 10 fF.
 
@@ -482,7 +487,7 @@ transfer or reload is outstanding is refused and sets the sticky
 Scan
 ----
 
-The block has full scan in eight chains (run 27), none of which crosses a
+The block has full scan in eight chains (run 32), none of which crosses a
 clock domain, so no chain has a lockup latch.
 
 .. list-table::
@@ -548,16 +553,16 @@ takes an ideal clock at a model to stand for the block's own registers and
 moves the pin back by that arc.
 
 ``scripts/model_compare.tcl`` times each port group twice at a corner: flat,
-on the final database with the corner's SPEF and the functional constraints
-read as the model script reads them, and as the timing model, instantiated in
+on the final database with the corner's SPEF read before the functional
+constraints, and as the timing model, instantiated in
 a wrapper with the same clocks, uncertainties, loads and port budgets, the
 derates above and a propagated clock. The flat reference register's arrival
 stands in for the reference pin. ``make model-compare`` runs ss_100C_1v60 and
 ff_n40C_1v95 and fails where a group's setup or hold slack differs by more
-than 20 ps, which is under half the hold uncertainty. It fails on the models
-of run 27:
+than 20 ps, which is under half the hold uncertainty. Both corners pass on
+the models of run 32:
 
-.. list-table:: Worst slack by port group, flat and model, run 27 views (ns)
+.. list-table:: Worst slack by port group, flat and model, run 32 views (ns)
    :header-rows: 1
 
    * - Group
@@ -570,104 +575,98 @@ of run 27:
      - ff difference
    * - stack inputs
      - setup
-     - 1.233
-     - 1.228
+     - 1.210
+     - 1.206
      - -0.004
-     - 5.157
-     - 5.159
+     - 5.149
+     - 5.150
      - +0.002
    * - stack inputs
      - hold
-     - 0.279
-     - 0.278
+     - 0.265
+     - 0.264
      - -0.001
-     - 0.038
-     - 0.039
+     - 0.034
+     - 0.035
      - +0.001
    * - ``stk_ready``
      - setup
-     - 5.058
-     - 4.917
-     - -0.140
-     - 6.411
-     - 6.350
-     - -0.061
+     - 5.106
+     - 5.102
+     - -0.004
+     - 6.422
+     - 6.423
+     - +0.001
    * - ``stk_ready``
      - hold
-     - 1.685
-     - 1.766
-     - +0.081
-     - 0.520
-     - 0.549
-     - +0.028
+     - 1.655
+     - 1.658
+     - +0.003
+     - 0.514
+     - 0.513
+     - -0.000
    * - depth outputs
      - setup
-     - 4.833
-     - 4.694
-     - -0.139
-     - 5.944
-     - 5.883
-     - -0.061
+     - 4.893
+     - 4.891
+     - -0.002
+     - 5.952
+     - 5.953
+     - +0.001
    * - depth outputs
      - hold
-     - 1.068
-     - 1.148
-     - +0.080
-     - 0.321
-     - 0.350
-     - +0.029
+     - 1.012
+     - 1.013
+     - +0.001
+     - 0.302
+     - 0.301
+     - -0.001
    * - ring inputs
      - setup
-     - 16.403
+     - 16.402
      - 16.397
-     - -0.006
-     - 21.828
-     - 21.830
-     - +0.002
+     - -0.005
+     - 21.833
+     - 21.836
+     - +0.003
    * - ring inputs
      - hold
-     - 0.965
-     - 0.967
+     - 0.949
+     - 0.951
      - +0.002
-     - 0.287
-     - 0.291
+     - 0.286
+     - 0.289
      - +0.004
    * - ``ring_so``
      - setup
-     - 22.566
-     - 22.428
-     - -0.138
-     - 23.945
-     - 23.886
-     - -0.059
+     - 22.719
+     - 22.719
+     - -0.000
+     - 23.989
+     - 23.993
+     - +0.004
    * - ``ring_so``
      - hold
-     - 1.654
-     - 1.736
-     - +0.082
-     - 0.515
-     - 0.545
-     - +0.030
+     - 1.557
+     - 1.558
+     - +0.001
+     - 0.477
+     - 0.476
+     - -0.002
 
 The difference is the model's slack less the flat slack. The largest is
--0.140 ns at ss_100C_1v60 and -0.061 ns at ff_n40C_1v95, both on the setup of
-``stk_ready``. The stack and ring inputs agree within 6 ps at both corners.
-Every clock-to-output arc of the models is late, by up to 0.14 ns at
-ss_100C_1v60 and 0.06 ns at ff_n40C_1v95, so the outputs read pessimistic in
-setup and optimistic in hold. The arcs come out late because the model script
-reads the SDC after the SPEF. Models written from the same files with the SDC
-read first differ from these in their clock-to-output arcs only and agreed on
-every group within 6 ps at ss_100C_1v60 and 4 ps at ff_n40C_1v95 (run record
-*Timing model against flat timing*). Until the models are written so, the top
-must give ``stk_ready``, ``dep_*`` and ``ring_so`` a hold margin of 0.09 ns at
-ss_100C_1v60 and 0.03 ns at ff_n40C_1v95 over the models, or time them flat.
-Their setup figures are pessimistic and can stand.
+-0.005 ns at ss_100C_1v60, on the setup of the ring inputs, and +0.004 ns at
+ff_n40C_1v95, on the hold of the ring inputs and the setup of ``ring_so``.
+What remains is the 5% derate on the block's wires, which the model does not
+carry. The models are written with the SDC read before the SPEF. Read the
+other way round, the timer makes every clock-to-output arc late, by up to
+0.14 ns at ss_100C_1v60 (run record *Timing model against flat timing*).
 
-The stack inputs have the smallest flat hold slack of any group, 38 ps at
+The stack inputs have the smallest flat hold slack of any group, 34 ps at
 ff_n40C_1v95 with an ideal edge at the pins and the specification's minimum
 input delay of 0 counted from the reference register's early arrival.
-Sign-off, which drives the pins with sky130_fd_sc_hd__buf_4, reads 49 ps
-there (``stk_data[203]`` into ``u_input.held_stack[203]$_DFF_P_``).
+Sign-off, which drives the pins with sky130_fd_sc_hd__buf_4, reads 48 ps
+there (``stk_data[200]`` into ``u_input.held_stack[200]$_DFF_P_``).
 
 Outside the checks
 ------------------

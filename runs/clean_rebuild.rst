@@ -101,3 +101,32 @@ figures within 2%.
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS sld_decoder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Run 33: clean rebuild of the release flow
+-----------------------------------------
+
+Run 33 was ``make signoff`` in a fresh clone of commit 9674e3a, with an empty
+build folder and an empty HOME, as the README's *Use* section gives it. It took
+1 h 16 min 41 s (4,601 s) on 8 threads, beside other runs on the same machine
+for its first half hour. Its routed database was byte for byte that of run 28,
+and every figure of its checks and sign-off equalled run 32's:
+
+.. code-block:: text
+
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.321 ns, earliest 2.965 ns, skew 0.356 ns
+   clocks: ss_100C_1v60 ring_clk ... insertion with the 5% derate 3.427 ns, earliest 3.158 ns, skew 0.269 ns
+   clock_slew: ss_100C_1v60 ring_clk pins 2329, worst 0.225 ns at clock_trunk_branch10/A, limit 0.225 ns, over 1
+   checks: FAILED clock-slew
+   model_compare: ss_100C_1v60 PASS, 10 group checks within 0.020 ns, largest difference -0.005 ns
+   model_compare: ff_n40C_1v95 PASS, 10 group checks within 0.020 ns, largest difference +0.004 ns
+         fail excepted_endpoints: 6602, recorded as 6604 (within 0.02)
+   SIGNOFF FAIL sld_decoder (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The sign-off command failed only its record check. The commit's
+``runs/signoff.csv`` had been recorded from run 31, whose ECO twinned the
+trunk's root as well, and the count of excepted endpoints differs by two. The
+figures were then recorded from run 32 (``--record``), which equal run 33's, so
+that a rebuild of the following commit meets them. That rebuild was not run.
+The project's checks failed on the one ``ring_clk`` pin over the clock-path
+limit, which stands in ``signoff/pending``. The lock check does not apply in a
+clone outside the working folder, where the locked limits are absent.

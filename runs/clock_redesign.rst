@@ -209,3 +209,72 @@ A twin beside the root drives a run of its own down the channel, so the run's
 wire doubled instead of halving. The leaves under the twinned tree roots were
 all within the limit. The rule now twins only the tree builder's roots
 (``clkbuf_0_*``).
+
+Run 32: the release layout
+--------------------------
+
+The ECO with tree-root twins limited to the tree builder's roots, on the
+routed database of run 28, twinned four roots and took 49 balance buffers out.
+``make checks`` on the final database:
+
+.. code-block:: text
+
+   clocks: ss_100C_1v60 clk ... insertion with the 5% derate 3.321 ns, earliest 2.965 ns, skew 0.356 ns
+   clocks: ss_100C_1v60 ring_clk ... insertion with the 5% derate 3.427 ns, earliest 3.158 ns, skew 0.269 ns
+   clocks: ss_100C_1v60 within 3.5 ns of insertion and 0.6 ns of skew with the 5% derate
+   clock_slew: ss_100C_1v60 clk pins 7306, worst 0.217 ns at clock_trunk_branch4/A, limit 0.225 ns, over 0
+   clock_slew: ss_100C_1v60 clk worst macro clock pin 0.102 ns at u_window.u_fixed_row.u_pair0_lane1.u_macro/clk1
+   clock_slew: ss_100C_1v60 ring_clk pins 2329, worst 0.225 ns at clock_trunk_branch10/A, limit 0.225 ns, over 1
+   model_compare: ss_100C_1v60 PASS, 10 group checks within 0.020 ns, largest difference -0.005 ns
+   model_compare: ff_n40C_1v95 PASS, 10 group checks within 0.020 ns, largest difference +0.004 ns
+
+The one pin over the clock-path limit reads 0.22534 ns. Its net, a ring band
+run of 490 um from ``clock_trunk_branch9``, carries two antenna diodes that
+the router's antenna repair added (``ANTENNA_3052``, ``ANTENNA_3053``), for
+which the trunk's load budget has no allowance. tt and ff pass with margin.
+The item stays open in ``signoff/pending`` with this figure, after five
+attempts on it.
+
+.. list-table:: Clock figures at ss_100C_1v60, run 21 against run 32 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - ``clk`` run 21
+     - ``clk`` run 32
+     - ``ring_clk`` run 21
+     - ``ring_clk`` run 32
+   * - insertion with the 5% derate (limit 3.5)
+     - 3.642
+     - 3.321
+     - 3.660
+     - 3.427
+   * - insertion without the derate
+     - 3.468
+     - 3.163
+     - 3.486
+     - 3.264
+   * - skew with the derate (limit 0.6)
+     - 0.383
+     - 0.356
+     - 0.316
+     - 0.269
+   * - worst clock-pin slew at ss (limit 0.225)
+     - 0.636
+     - 0.217
+     - 0.450
+     - 0.225
+   * - worst clock-pin slew at tt
+     - 0.406
+     - 0.135
+     - 0.294
+     - 0.141
+   * - worst clock-pin slew at ff
+     - 0.295
+     - 0.099
+     - 0.213
+     - 0.104
+   * - worst macro clock pin slew at ss
+     - 0.369
+     - 0.102
+     -
+     -

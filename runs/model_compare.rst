@@ -366,6 +366,118 @@ the sign-off's mean arrivals at ss_100C_1v60 (3.025 and 3.138 ns) and within
 again, so ``make model-compare`` fails on them, and the integration notes give
 the top a hold margin on the outputs until they are.
 
+Run 32: models written with the SDC before the SPEF
+---------------------------------------------------
+
+``flow/model.tcl`` reads the SDC before the corner's SPEF again, while
+``flow/constraints.tcl`` still reads the ss_100C_1v60 SPEF first, so that the
+view SDC keeps its reference registers chosen on extracted wires. The views
+of run 32 were compared by ``make model-compare`` at ss_100C_1v60 and
+ff_n40C_1v95, and both corners pass:
+
+.. code-block:: text
+
+   model_compare: ss_100C_1v60 PASS, 10 group checks within 0.020 ns, largest difference -0.005 ns
+   model_compare: ff_n40C_1v95 PASS, 10 group checks within 0.020 ns, largest difference +0.004 ns
+
+.. list-table:: Worst slack by port group, run 32 views, difference is model minus flat (ns)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - ss flat
+     - ss model
+     - ss difference
+     - ff flat
+     - ff model
+     - ff difference
+   * - stack inputs
+     - setup
+     - 1.210
+     - 1.206
+     - -0.004
+     - 5.149
+     - 5.150
+     - +0.002
+   * - stack inputs
+     - hold
+     - 0.265
+     - 0.264
+     - -0.001
+     - 0.034
+     - 0.035
+     - +0.001
+   * - ``stk_ready``
+     - setup
+     - 5.106
+     - 5.102
+     - -0.004
+     - 6.422
+     - 6.423
+     - +0.001
+   * - ``stk_ready``
+     - hold
+     - 1.655
+     - 1.658
+     - +0.003
+     - 0.514
+     - 0.513
+     - -0.000
+   * - depth outputs
+     - setup
+     - 4.893
+     - 4.891
+     - -0.002
+     - 5.952
+     - 5.953
+     - +0.001
+   * - depth outputs
+     - hold
+     - 1.012
+     - 1.013
+     - +0.001
+     - 0.302
+     - 0.301
+     - -0.001
+   * - ring inputs
+     - setup
+     - 16.402
+     - 16.397
+     - -0.005
+     - 21.833
+     - 21.836
+     - +0.003
+   * - ring inputs
+     - hold
+     - 0.949
+     - 0.951
+     - +0.002
+     - 0.286
+     - 0.289
+     - +0.004
+   * - ``ring_so``
+     - setup
+     - 22.719
+     - 22.719
+     - -0.000
+     - 23.989
+     - 23.993
+     - +0.004
+   * - ``ring_so``
+     - hold
+     - 1.557
+     - 1.558
+     - +0.001
+     - 0.477
+     - 0.476
+     - -0.002
+
+The outputs, which read up to 0.140 ns late on the run 27 views, now agree
+within 4 ps at both corners, as the models written with the SDC first did on
+run 27. The largest differences are on the ring inputs and on ``ring_so`` and
+stay within the few picoseconds that the 5% derate on wires accounts for. The
+integration notes no longer ask the top for a hold margin on the outputs.
+
 Not checked
 -----------
 

@@ -30,3 +30,5 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 29,ECO on run 28 with the spread rule widened; insertion 3.308/3.419 ns; four leaves at 0.2251 ns,final,33298,,,0.592,0.0,,0,,4080539,clock_redesign.rst
 30,run 28 with the band planned at 0.19 fF/um; stopped in the ECO (same tree root at 0.229 ns routed),route,33298,,,,,,,0,,4080539,clock_redesign.rst
 31,ECO of run 29 with tree roots twinned; the trunk root twinned too: clk 3.402 ns with the derate and 5 trunk pins over 0.225 ns,signoff,33298,,,,,,,0,,4080539,clock_redesign.rst
+32,ECO with the tree builder's roots twinned on run 28; insertion 3.321/3.427 ns with the derate; one ring_clk pin at 0.22534 ns over 0.225 ns; model within 5 ps,signoff,33298,45915,,0.617,0.0,0.048,0,0,4080539,clock_redesign.rst
+33,clean rebuild by make signoff from a clone of commit 9674e3a; the same layout and figures as run 32,signoff,33298,45915,,0.617,0.0,0.048,0,0,4080539,clean_rebuild.rst

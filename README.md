@@ -13,14 +13,25 @@ buffers, and `POLY_DEGREE` is 2.
 
 ![layout](runs/layout.png)
 
-The sign-off command ended `SIGNOFF PASS` on the layout of run 21
-(`runs/eco_rounds.rst`, figures in `runs/signoff.csv`), but the block is
-**not signed off** on two items of the project's own checks, which stand in
-`signoff/pending` until they pass. The insertion delay is now judged as the
-requirements state it, at ss with the SDC's 5% OCV derate, and run 21 reads
-3.642 ns (`clk`) and 3.660 ns (`ring_clk`) against 3.5 ns. The SDCs now hold
-every clock pin to a clock-path slew of 0.225 ns, and run 21 has 587 tree pins
-over it at ss, the worst at 0.636 ns (`runs/clock_redesign.rst`, run 23).
+This is **release 1.0** of the block. Its figures come from run 32, built by
+the flow of commit 9674e3a, and from its clean rebuild, run 33
+(`runs/clean_rebuild.rst`), which `make signoff` ran from a clean clone of
+that commit. Later commits change only recorded figures, open items and
+documents, none of which is an input of a flow stage.
+
+On the layout of run 32 the sign-off command ended `SIGNOFF PASS` (28
+checks, figures recorded in `runs/signoff.csv`). The clean rebuild, run 33,
+took 1 h 17 min, reproduced every figure, and ended `SIGNOFF FAIL` on its
+record check alone, since the commit it was built from held figures recorded
+from run 31 (two excepted endpoints apart); the figures now recorded are run
+32's. The project's own checks pass but one: the block is **not signed off**
+on the clock-path slew, which stands in `signoff/pending`. One pin of 9,635 in
+the two clock trees, a `ring_clk` trunk buffer input, reads 0.22534 ns at ss
+against the SDCs' limit of 0.225 ns, on a net that carries two antenna diodes
+from the router's antenna repair; five attempts narrowed the miss from 587
+pins to this one (`runs/clock_redesign.rst`, runs 23 to 32). The clock targets
+are judged as the requirements state them, at ss with the SDC's 5% OCV
+derate, and both clocks meet 3.5 ns of insertion and 0.6 ns of skew.
 
 The RTL is frozen at commit 7ef81a7. Later RTL changes need a reason from a
 report, a review or a failing test. Timing flat across a hierarchy does not
@@ -28,66 +39,95 @@ apply, since the block is one flat level.
 
 ## Targets and results
 
-Figures come from the sign-off run on the layout of run 21 unless another
-source is named. Timing and power figures involve the macros' typical-only
-view, with its 10% derate, and are estimates.
+Figures come from the sign-off run and `make checks` on the layout of run 32
+unless another source is named. Timing and power figures involve the macros'
+typical-only view, with its 10% derate, and are estimates.
 
 | Target | Specification's figure | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.617 ns, TNS 0 (func); +4.048 ns at tt, +4.557 ns at ff | run 21 sign-off |
-| Hold with 50 ps uncertainty | no negative slack | +0.065 ns at ff_n40C_1v95, +0.151 at tt, +0.269 at ss (func) | run 21 sign-off |
-| Scan shift at 50 ns | no negative slack | setup +7.307 ns at ss, hold +0.065 ns at ff | run 21 sign-off |
-| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.163 ns | run 21 sign-off |
-| Clock insertion delay, every sink and the 16 macro clock pins, at ss with 5% OCV | at most 3.5 ns | clk 3.642 ns, ring_clk 3.660 ns (3.468 and 3.486 ns without the derate): **missed** | `make checks`, run 23 |
-| Clock skew at ss with 5% OCV | at most 0.6 ns | clk 0.383 ns, ring_clk 0.316 ns; sign-off's figure 0.339 ns | `make checks`, run 23; sign-off, run 21 |
-| Clock-pin slew at tt | at most 150 ps (sign-off) | 128 ps | run 21 sign-off |
-| Clock-path slew, every tree pin, every corner and mode | at most 0.225 ns (SDC) | 420 clk and 167 ring_clk pins over at ss, worst 0.636 ns: **missed** | `make checks`, run 23 |
-| Outline and starting utilization | 2:1 at 45% | 2,897.9 x 1,448.95 um (2.000), 45.04% | `make checks`, CI |
+| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.617 ns, TNS 0 (func); +3.847 ns at tt, +4.423 ns at ff | run 32 sign-off |
+| Hold with 50 ps uncertainty | no negative slack | +0.048 ns at ff_n40C_1v95, +0.128 at tt, +0.304 at ss (func) | run 32 sign-off |
+| Scan shift at 50 ns | no negative slack | setup +7.493 ns at ss, hold +0.048 ns at ff | run 32 sign-off |
+| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.134 ns | run 32 sign-off |
+| Clock insertion delay, every sink and the 16 macro clock pins, at ss with 5% OCV | at most 3.5 ns | clk 3.321 ns, ring_clk 3.427 ns (3.163 and 3.264 ns without the derate) | `make checks`, run 32 |
+| Clock skew at ss with 5% OCV | at most 0.6 ns | clk 0.356 ns, ring_clk 0.269 ns; sign-off's figure 0.339 ns | `make checks` and sign-off, run 32 |
+| Register clock-pin slew at tt | at most 150 ps (sign-off) | 134 ps | run 32 sign-off |
+| Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns (SDC) | **missed** on one pin: ring_clk 0.22534 ns at ss (`clock_trunk_branch10/A`); clk worst 0.217 ns; macro clock pins at most 0.102 ns; tt and ff within 0.141 ns | `make checks`, run 32 |
+| Outline | at most 4,200,000 um2 (2:1 at 45%) | 2,897.9 x 1,448.95 um, 4,198,912 um2, 45.04% starting utilization | run 32 sign-off, `make checks` |
 | Pin edges, macro rows and orientation, chains, layers | as planned | all held | `make check`, CI |
-| Signal layers | met1 to met4 | no signal wire on met5 | run 21 sign-off |
-| Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | run 21 sign-off |
-| Power, workload | | 117.2 mW, of which clock 13.3 mW | run 21 sign-off |
+| Signal layers | met1 to met4 | no signal wire on met5 | run 32 sign-off |
+| Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | run 32 sign-off |
+| Power, workload | | 118.4 mW, of which clock 14.6 mW | run 32 sign-off |
 | Latency | at most 536 cycles | 530 cycles | bench `test=workload` |
 | Throughput | no stall over full frames | 0 stall cycles | bench `test=workload` |
-| Size | about 38,000 placed cells | 33,298 synthesized, 45,977 placed (POLY_DEGREE 2), 49.9% utilization | run 21 sign-off |
-| DRC | no violation | 0 | run 21 sign-off |
-| LVS | clean | clean | run 21 sign-off |
-| Antennas | no violation | 0 | run 21 sign-off |
+| Size | about 38,000 placed cells | 33,298 synthesized, 45,915 placed (POLY_DEGREE 2) | run 32 sign-off |
+| DRC | no violation | 0 | run 32 sign-off |
+| LVS | clean | clean | run 32 sign-off |
+| Antennas | no violation | 0 | run 32 sign-off |
+| Timing model against flat timing, every port group, ss and ff | within 20 ps (project's check) | largest difference -0.005 ns at ss, +0.004 ns at ff | `make model-compare`, run 32 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, commit f43df05 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, commit f43df05 |
 
 The requirements' insertion delay is judged by `scripts/clock_insertion.tcl`
 from the clock port to every sink, the macro clock pins included, at the slow
 corner on the extracted layout, with the SDC's 5% OCV derate. Skew is the
-spread of the same derated arrivals. The sign-off command reports the mean
-arrival at the port registers (clk 3.291 ns and ring_clk 3.375 ns at ss in
-run 21) and does not judge it against 3.5 ns.
+spread of the same derated arrivals. The clock-path slew limit of 0.225 ns is
+what sign-off's 150 ps on register clock pins at tt becomes at ss through the
+clock buffers' Liberty tables (derived in `doc/implementation.rst`), and
+`scripts/clock_slew.tcl` reads it at every pin of both trees: buffers, gates,
+register clock pins and the macros' `clk0` and `clk1` pins.
 
 Static IR drop is that of a grid fed at every met5 pin on the die edge, which
 is how the block's supplies are given to sign-off; the drop inside the top's
-grid comes on top of it.
+grid comes on top of it, as `doc/integration.rst` sets out.
 
-Synthesis counted 33,245 cells at degree 2, 41,706 at 3 and 50,317 at 4
-(`runs/first_placement.rst`), so degree 2 is the nearest to the planned
-38,000 placed cells. `make signoff` from a clean clone of commit 6a7ee15
-rebuilt every result and ended `SIGNOFF PASS` in 1 h 22 min (run 22,
-`runs/clean_rebuild.rst`), with the same figures as run 21 and its record
-check matching `runs/signoff.csv`. CI took 350 s (`.ci/run` with an empty HOME on a clean
-clone of commit 6a7ee15, beside a flow run on the same machine).
+The plan's figure of about 38,000 placed cells holds for no accepted degree:
+synthesis counted 33,245 cells at POLY_DEGREE 2, 41,706 at 3 (49,064 placed)
+and 50,317 at 4, so the block is built at degree 2, the smallest that the
+requirements accept, and the count cannot come nearer without cutting
+function (`doc/specification.rst`, section *Size*).
+
+CI (`.ci/run` with an empty HOME on a clean clone of commit 201ecff, beside a
+flow run on the same machine) took 339 s.
+
+## Hand-off views
+
+`make views`, part of `make signoff`, writes them into `build/sld_decoder/views`.
+`doc/integration.rst` gives how each was made, what it leaves out, and how the
+top uses it.
+
+| View | File |
+|---|---|
+| layout | `sld_decoder.gds` |
+| abstract | `sld_decoder.lef` |
+| timing model, one per corner | `sld_decoder_ss_100C_1v60.lib`, `sld_decoder_tt_025C_1v80.lib`, `sld_decoder_ff_n40C_1v95.lib` |
+| netlist | `sld_decoder.v` |
+| parasitics, one per corner | `sld_decoder_<corner>.spef` |
+| constraints, one per mode | `sld_decoder_func.sdc`, `sld_decoder_shift.sdc` |
 
 ## Open points and weaknesses
 
 These stand outside what the sign-off command and the project's checks fail
 on, and are listed so that integration sees them:
 
-- The clock insertion delay and the clock-path slew miss their targets on
-  the layout of run 21 (see above and `signoff/pending`).
+- One `ring_clk` trunk pin misses the clock-path limit by 0.34 ps at ss
+  (above). The trunk's load budget has no allowance for antenna diodes on its
+  nets.
+- `ring_clk` meets 3.5 ns of insertion by 73 ps with the derate, since its
+  pin stands at the east end of the north edge and its farthest sinks lie
+  about 3 mm away.
+- The balancing after the tree is set on placement estimates and the ECO
+  takes balance buffers out again on the extracted wires (49 in run 32), so the
+  routed arrivals are not what the clock stage prints.
 - DRC ran without the density rules (sign-off: "density was not checked"),
   and the macros are black boxes to DRC and LVS.
 - The netlist comparisons ran with `scan_en` at 0 and do not compare the
   `scan_out` ports; the scan shift simulation covers the chains.
 - Power comes from activity without cell delays, so glitch power is left
   out, and the macros' power is what their typical Liberty view states.
+- The timing models were compared with flat timing at ss and ff in
+  functional mode only; the tt model, the shift mode and the scan ports were
+  not compared, and the abstract has not been tried in a top flow.
 - The ECO removes every signal wire and routes the whole design again, which
   takes about 25 minutes on 8 threads; routing only the changed nets did not
   converge (run record *First sign-off run*).
@@ -123,7 +163,8 @@ PDK (sky130_fd_sc_hd and sky130_sram_macros) in `$PDK_ROOT`.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | kit set-up, synthesis, floorplan, grid, scan flops, placement |
 | `make final views` | clock trees, routing, GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | the project's own checks on the built layout |
-| `make signoff` | everything from a clean checkout to GDS, then the project's checks and the whole `signoff` run (1 h 22 min, run 22) |
+| `make checks` | the project's own checks on the built layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the project's checks and the whole `signoff` run (1 h 17 min, run 33) |
 
 `build/` holds every result and is never committed.
+
