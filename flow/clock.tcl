@@ -492,8 +492,9 @@ dict for {tap insts} $tap_branches {
 # the same channel and along the die edges
 set clk_box [[$block findBTerm clk] getBBox]
 set clk_x [um [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]]
-# each root stands 600 um above its band, so that its run to the band is within one buffer's load
-set root_height 600.0
+# each root stands 540 um above its band, so that its run to the band is within one buffer's load; at 600 um the
+# pixel clock's run carried 0.120 pF once extracted with its neighbours, and its end saw 0.230 ns at ss (run 43)
+set root_height 540.0
 # the channel runs carry only the early macro clocks, so they are held to 0.10 pF, since at 0.11 pF their routed
 # nets reached 0.235 ns at ss (run 27)
 set channel_load_pf 0.10

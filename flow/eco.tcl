@@ -33,8 +33,56 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d electrical violations" [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
+# fill, decap first
+# decap takes every gap of three sites or more, and fill cells close the gaps of one and two sites; filler_placement
+# runs after remove_fillers, which deletes decap with the fill since both are CORE SPACER
+# and2_0 has its npc 0.16 um inside its west edge, where a decap's npc reaches its own edge, so a decap west of it
+# breaks npc.2 (run 43: seven places); such a decap gives way to fill cells in its place, and no other cell of the
+# kit has the clash
+set npc_fills 0
+proc fill {} {
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  set decaps {}
+  foreach inst [$::block getInsts] {
+    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict set decaps [$box xMax],[$box yMin] $inst
+    }
+  }
+  set db [ord::get_db]
+  set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set cleared 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
+    set box [$inst getBBox]
+    if {![dict exists $decaps [$box xMin],[$box yMin]]} continue
+    set decap [dict get $decaps [$box xMin],[$box yMin]]
+    lassign [$decap getLocation] x y
+    set orient [$decap getOrient]
+    set sites [expr {[[$decap getMaster] getWidth] / $site}]
+    odb::dbInst_destroy $decap
+    foreach width {8 4 2 1} {
+      while {$sites >= $width} {
+        set cell [odb::dbInst_create $::block [$db findMaster sky130_fd_sc_hd__fill_$width] FILLER_NPC_[incr ::npc_fills]]
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set x [expr {$x + $width * $site}]
+        set sites [expr {$sites - $width}]
+      }
+    }
+    incr cleared
+  }
+  puts "eco: $cleared decap cells west of and2_0 replaced by fill"
+  check_placement -verbose
+  global_connect
+}
+
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: nothing to repair"
+  remove_fillers
+  fill
   write_db $out/eco.odb
   exit
 }
@@ -425,6 +473,19 @@ global_route -end_incremental
 # antennas on the global routes, as at the global-route stage, since without this round the fresh routes broke the
 # rule on 424 nets after detailed routing and three rounds there left one (run 18)
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# the trunk keeps the wires that passed the checker at the route stage, and the estimate's margin put diodes on them
+# here (run 43: two on the pixel clock's east band run, whose far pins then passed the clock-path slew limit), so
+# those diodes are taken out again and the checker after detailed routing judges the trunk as it is
+set trunk_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" || [dict exists $before [$inst getName]]} continue
+  set net [[$inst findITerm DIODE] getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    odb::dbInst_destroy $inst
+    incr trunk_diodes
+  }
+}
+puts "eco: $trunk_diodes diodes taken off the trunk"
 check_placement -verbose
 global_connect
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
@@ -539,9 +600,5 @@ foreach inst $kept {
   $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
 }
 
-# fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-
+fill
 write_db $out/eco.odb
