@@ -20,13 +20,14 @@ CORNERS := flow/corners.tcl flow/rc.tcl
 SDC := flow/sdc/sld_decoder_func.sdc flow/sdc/sld_decoder_shift.sdc
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: all kit synth floorplan power scan global stitch place report clock repair global_route route eco final views
+.PHONY: all kit synth floorplan power scan global stitch place report clock repair global_route route eco final views spares
 .PHONY: check early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final views spares eco-synth eco-layout
 
 -include flow/checks.mk
+include eco/source.mk eco/layout.mk
 
 # a stage reruns when the content of its inputs changes, not their dates: its key file is rewritten only when the hash moves
 define key
@@ -194,6 +195,18 @@ $(BUILD)/final.gds: $(BUILD)/final.key
 	CHECK_DB=$(BUILD)/final.odb CHECK_MAP=$(BUILD)/clock_map.csv $(OPENROAD) scripts/clock_map.tcl > $(BUILD)/clock_map.log 2>&1 || (tail -5 $(BUILD)/clock_map.log; exit 1)
 	$${PYTHON_EXE:-python3} scripts/clock_map.py $(BUILD)/clock_map.csv $(BUILD)/clock_map.png
 
+# spare cells: list, picture, farthest cell from a cluster, and the decap in the fill
+spares: $(BUILD)/spares.txt
+
+$(BUILD)/spares.key: $(BUILD)/final.gds flow/spares.tcl flow/spare_map.py flow/drawing.py $(LIBS) FORCE
+	$(call key)
+
+$(BUILD)/spares.txt: $(BUILD)/spares.key
+	$(call openroad,flow/spares.tcl,spares)
+	grep "^spares:\|^decap:" $(BUILD)/spares.log > $@
+	$${PYTHON_EXE:-python3} flow/spare_map.py $(BUILD)/spare_cells.csv $(BUILD)/spares.png
+	@cat $@
+
 # hand-off views: abstract, timing model of each corner, netlist, parasitics, constraints and GDS
 views: $(BUILD)/views/views.done
 
@@ -227,12 +240,15 @@ check: $(BUILD)/stitch.odb
 early: $(BUILD)/stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/stitch.odb --out build/signoff/$(TOP).early
 
-# continuous integration: bench, model tests, the flow through global placement and stitching, and its checks
+# continuous integration: bench, model tests, the bench of release 2.0 on the patched copy, the flow through global
+# placement and stitching, and its checks
 # every step runs even after a failure, so that one CI run reports them all
 ci:
 	@status=0; \
 	for step in "signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).ci" \
 	            "python3 -m pytest -q tests" \
+	            "$(MAKE) eco-source" \
+	            "signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/signoff/$(TOP)_eco.ci" \
 	            "$(MAKE) stitch check early PLACE_TIMING_DRIVEN=0"; do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
@@ -241,12 +257,14 @@ ci:
 	done; \
 	exit $$status
 
-# sign-off: every result rebuilt, the sign-off command, and the project's own checks
-# both run even when one fails, and either failure fails the target
-signoff: final views
+# sign-off of both releases: release 1.2 rebuilt with its views and spare list, and release 2.0 made from it in metal;
+# the project's own checks, on 2.0's netlist the scan shift; every step runs even when one fails
+signoff: final views spares eco-synth eco-layout
 	@status=0; \
 	$(if $(wildcard flow/checks.mk),$(MAKE) checks || status=1;) \
+	$(MAKE) -f flow/checks.mk scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v CHECK_WORK=build/checks/eco || status=1; \
 	signoff run signoff/$(TOP).toml -j 12 --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 12 --out build/signoff/$(TOP)_eco || status=1; \
 	exit $$status
 
 clean:

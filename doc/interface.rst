@@ -225,6 +225,9 @@ Depth format
      - ``dep_flags[7]``
      - depth saturated at 0 or 65,535
 
+From release 2.0 a saturated depth also makes the pixel not usable (section
+*Revision 2.0*).
+
 The output frame of an input frame of R rows has R rows of 512 beats. Output
 row r leaves while input row r+1 arrives, and the last row leaves in the 512
 cycles after the input frame ends. Pixel (r, c) leaves 512 + 14 + 2D cycles
@@ -410,3 +413,31 @@ Where requests meet
        flush uses the read ports while row 0 only writes
    * - port 0 and port 1 of a row-buffer macro on one word
      - never happens
+
+Revision 2.0
+------------
+
+Release 2.0 changes the meaning of one flag bit in each lane and the
+confidence that goes with it. Every port, format, latency and ring field is
+that of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (lane 0)
+     - Lane 1
+     - Releases 1.1 and 1.2
+     - Release 2.0
+   * - ``dep_flags[0]``
+     - ``dep_flags[4]``
+     - not usable: a completed-row pixel, low contrast or low modulation
+     - not usable: a completed-row pixel, low contrast, low modulation or a
+       saturated depth (``dep_flags[3]``, lane 1 ``dep_flags[7]``)
+   * - ``dep_conf[7:0]``
+     - ``dep_conf[15:8]``
+     - the pixel's reliability, or 0 if the pixel is not usable
+     - the same rule, so a saturated pixel has confidence 0
+
+A saturated pixel keeps its depth (0 or 65,535) and its saturated flag. A
+packer that selects points by the not-usable flag or the confidence drops it
+in release 2.0 and keeps it in release 1.2.

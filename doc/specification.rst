@@ -438,7 +438,8 @@ Each output beat carries, per lane, the 16-bit depth, the 8-bit confidence
 (the reliability, or 0 when the pixel is not usable) and four flags (bit 0 not
 usable, bit 1 corrected, bit 2 refused, bit 3 saturated). ``dep_sof`` marks
 output beat 0 of row 0, ``dep_eol`` beat 511 of every row and ``dep_eof`` the
-last flush beat. The output has no back-pressure.
+last flush beat. The output has no back-pressure. Release 2.0 adds the
+saturated depth to the not-usable rule (section *Revision 2.0*).
 
 Configuration loading
 ---------------------
@@ -572,3 +573,33 @@ Floorplan and power grid
 
 The floorplan, clock trunk and power grid are derived in the implementation
 notes of the flow (``doc/implementation.rst``).
+
+Revision 2.0
+------------
+
+Release 2.0 changes the not-usable rule of the output stage and nothing
+else. A pixel whose depth saturates is also not usable, so its flag bit 0 is
+set and its confidence is 0. Its depth (0 or 65,535) and flag bit 3 are
+output as before. The point-cloud packer selects points by flag bit 0 and
+the confidence alone, and a saturated depth lies outside the calibrated
+range. Releases 1.1 and 1.2 behave as the section *Output* describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Flag bit 0 (not usable) is set for
+     - Confidence
+   * - 1.1, 1.2
+     - padding, low contrast, low modulation
+     - the reliability, or 0 when flag bit 0 is set
+   * - 2.0
+     - padding, low contrast, low modulation, saturated depth
+     - the reliability, or 0 when flag bit 0 is set
+
+Usability inside the fix is unchanged. A neighbour takes part in the fix
+according to the flags of its decoded word (bits 28:26), which saturation
+never sets. Ports, latency, throughput, the configuration fields and the
+status word are those of release 1.2. The reference model of release 2.0 is
+release 1.2's with the ECO's patch applied, and the testbench cases of
+release 2.0 are generated from that model.
