@@ -41,3 +41,7 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 40,flow of b63878d (no mirroring step and the ECO antenna fallback) from the ECO on run 38's routed database; every clock target and the clock-path limit met at every pin; SIGNOFF PASS with --record (first make signoff failed on the record of run 32 alone),signoff,33298,46043,49.98,0.591,0.0,0.054,0,0,4080539,release_rebuild.rst
 41,clean rebuild by make signoff of b63878d in a fresh clone with an empty HOME (4809 s beside run 40); every database byte for byte run 40's but for GDS and SPEF time stamps; record check failed on run 32's figures alone,signoff,33298,46043,49.98,0.591,0.0,0.054,0,0,4080539,release_rebuild.rst
 42,clean make signoff of 3e23806 (the landed records) in a fresh clone with an empty HOME (4736 s); every database byte for byte run 41's; SIGNOFF PASS with 29 checks including the record; --release on run 41's build also passed,signoff,33298,46043,49.98,0.591,0.0,0.054,0,0,4080539,release_rebuild.rst
+43,release 1.2 flow from run 42's global placement: 801 spare instances in 41 clusters and decap in the ECO's last fill; sign-off failed on npc.2 (seven decap cells west of an and2_0) and the record; clock-path slew 0.232 ns at ss (coupling on the clk root run and two estimate diodes on a band run),signoff,33298,46798,50.13,0.640,0.0,0.052,0,7,4080539,spare_release.rst
+44,trunk spacing of 1.5 um on met3 and met4: the east band run detoured 40 um south and every trunk run's capacitance grew at routing; stopped in the ECO,route,33298,,,,,,0,,4080539,spare_release.rst
+45,run 43's routed database with decap west of and2_0 replaced by fill (96 cells); SIGNOFF PASS with 29 checks and release 2.0 on it SIGNOFF PASS with 31; clock-path slew still 0.232 ns,signoff,33298,46798,50.13,0.640,0.0,0.052,0,0,4080539,spare_release.rst
+46,release 1.2 flow of 93bf8d9 from the clock stage: clk root 540 um above the band and the ECO's estimate diodes taken off the trunk; clock-path slew 0.223 ns at ss; SIGNOFF PASS with 29 checks for 1.2 and 31 for 2.0 (metal only on two spares; 7 nets routed; 7 masks changed); figures recorded,signoff,33298,46757,50.13,0.620,0.0,0.055,0,0,4080539,spare_release.rst
