@@ -5,7 +5,9 @@ The plan of ``sld_decoder`` was reviewed against the requirements before
 design work began, by working concrete cases through it. Each finding below
 has its failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows DR-19 to DR-21 come from a
-second review of the same plan. Bench runs are named by their plusargs
+second review of the same plan, and rows DR-22 to DR-26 from a reading of the
+plan for releases 1.2 and 2.0 (spare cells, and a change in metal only)
+against the requirements and the sign-off tool's notes. Bench runs are named by their plusargs
 (``test=NAME``); flow runs are listed in ``runs/``.
 
 Serious findings
@@ -178,3 +180,44 @@ Second review
      - The count crosses as a registered saturating Gray code and is
        decoded after the synchronizers.
      - ``test=markers``: every count read is one the counter held
+   * - DR-22
+     - Decap placed with the fill of the routing stage is deleted by the
+       timing ECO's ``remove_fillers``, since decap cells are CORE SPACER,
+       so the final layout would carry none.
+     - Decap goes into the last fill step, after the ECO's
+       ``remove_fillers``, ahead of the fill cells.
+     - run 46: 156,726 decap cells, about 6.5 nF, in the final database
+       (``make spares``)
+   * - DR-23
+     - A spare flop with a tied clock is an unconstrained endpoint, and one
+       off the scan chains breaks full scan and the scan checks.
+     - Release 1.2 carries no spare flops. A register change needs new base
+       layers.
+     - run 46: spare list (no flop), ``make checks`` scan shift through the
+       eight chains, sign-off with no unconstrained endpoint
+   * - DR-24
+     - The respin with spares could lose release 1.1's 3 ps of clock-path
+       slew margin or its 118 ps of ring_clk insertion margin.
+     - The clusters keep off the clock corridor, the trunk columns and the
+       tap places. The respin lost the slew limit to coupling on the root
+       run and to estimate diodes on a band run, so the root stands 60 um
+       lower and the ECO keeps such diodes off the trunk.
+     - runs 43 to 46: the limit lost at 0.232 ns and regained at 0.223 ns,
+       ``ring_clk`` insertion 3.426 ns (``make checks``); table of 1.2 against
+       1.1 in the README
+   * - DR-25
+     - Copying the changed registers' fan-in cones from the new netlist
+       would drag the rounding adder along and add and sweep cells, which a
+       metal-only change cannot do.
+     - The patch is a netlist edit onto spare cells only, one OR2 per lane
+       joining the saturation net into the not-usable loads.
+     - run 46: sign-off of release 2.0, ``frozen`` with no cell added,
+       removed, resized or moved, and ``equiv`` against the new netlist
+   * - DR-26
+     - Routing the change on the database also reworks neighbouring nets and
+       the clock trunks (runs 34 and 36), so masks beyond the change move.
+     - Only the changed nets are routed, in a scratch session in which every
+       other net is special wiring, and their wiring is spliced into the
+       patched DEF.
+     - run 46: ``frozen`` base layers, met4, via3, met5 and via4 held, 7
+       nets routed again, and the GDS layer comparison of 1.2 and 2.0

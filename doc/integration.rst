@@ -9,19 +9,23 @@ clocked by the 80 MHz pixel clock ``clk`` and by the 20 MHz ring clock
 ``ring_clk``, which are asynchronous to each other, and it is supplied by
 ``VDD`` and ``VSS`` on met5.
 
-Figures come from the layout of run 40 and its views unless another run is
-named. Every timing figure of ``clk`` involves the macros, whose timing view
-is typical only and carries a 10% derate, and is an estimate. Every power and
+Two releases are handed over. Release 1.2 has the function and ports of
+release 1.1 and carries spare cells and decap, and release 2.0 changes 1.2
+in metal only (section *Releases*). Figures are those of release 1.2, from
+the layout of run 46 and its views, unless another run or release is named.
+Every timing figure of ``clk`` involves the macros, whose timing view is
+typical only and carries a 10% derate, and is an estimate. Every power and
 IR-drop figure rests on the macros' typical power view and is an estimate.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/sld_decoder/views``
-from the final database, and ``make signoff`` builds them before it runs the
-sign-off. Each timing view is written by an OpenROAD run of its own with one
-corner loaded, from the functional constraints with the built clock tree
-and without a driving cell on the inputs.
+``make views`` writes the hand-off views of release 1.2 into
+``build/sld_decoder/views`` from the final database, and ``make signoff``
+builds them before it runs the sign-off. Each timing view is written by an
+OpenROAD run of its own with one corner loaded, from the functional
+constraints with the built clock tree and without a driving cell on the
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +91,95 @@ the model's arcs an early derate and no late derate (section *Timing model*).
 The SDC's 5% derate on wires cannot be carried by a Liberty file and is left
 out of the model, which costs a few picoseconds (section *Timing model*).
 
+Releases
+--------
+
+Release 1.2 has the function, ports, pins, constraints and timing budgets of
+release 1.1. Its layout adds 672 spare gates, 41 tie cells and 88 spare diodes
+in 41 clusters (section *Spare cells*), and 156,726 decap cells in the fill,
+about 6.5 nF between ``VDD`` and ``VSS`` (an estimate from the devices' gate
+oxide). Release 2.0 is release 1.2 with one function change made in metal
+only. A pixel whose depth saturates at 0 or 65,535 is also not usable, so its
+flag bit 0 is set and its confidence is 0 (specification, section *Revision
+2.0*). Ports, latency, throughput and the configuration ring are those of
+release 1.2. Every cell of release 2.0 has the place, orientation and size
+that it has in release 1.2, and only li1, met1 to met3 and their contacts and
+vias (mcon, via, via2) differ. Run 46 built both releases from commit 294eafd,
+in which the RTL, tests and flow of release 1.2 are those of commit 93bf8d9.
+
+``make views`` writes the views of release 1.2. The layout, netlist and GDS
+of release 2.0, and its parasitics at each corner, are written by
+``make eco-layout`` into ``build/eco/layout``, and release 2.0 has no views
+folder.
+
+.. list-table:: Views of release 2.0 against release 1.2
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - View
+     - Release 2.0
+     - File
+   * - layout
+     - li1, mcon, met1, via, met2, via2 and met3 differ. The cells, via3,
+       met4, via4, met5 and the pins are those of release 1.2.
+     - ``build/eco/layout/final.gds``
+   * - netlist
+     - In each lane a spare and2_2, its inputs taken off the tie net,
+       drives the nine former loads of the output stage's usable net, and a
+       spare diode moves from the tie net to the net that it protects. No
+       cell is added, removed or resized.
+     - ``build/eco/layout/final.v``
+   * - DEF
+     - The wiring of the seven changed nets.
+     - ``build/eco/layout/final.def``
+   * - parasitics
+     - The seven changed nets, and through coupling 331 nets beside them,
+       none by more than 4 fF.
+     - ``build/eco/layout/final_<corner>.spef``
+   * - abstract
+     - As in release 1.2. The frozen check of sign-off holds the pins, pin
+       order and outline.
+     - ``build/sld_decoder/views/sld_decoder.lef``
+   * - constraints
+     - As in release 1.2. The clock tree is frozen, and the two reference
+       registers have the same arrivals in release 2.0.
+     - ``build/sld_decoder/views/sld_decoder_<mode>.sdc``
+   * - timing models
+     - As in release 1.2, not regenerated.
+     - ``build/sld_decoder/views/sld_decoder_<corner>.lib``
+
+The timing models of release 1.2 serve release 2.0 because the change lies on
+register-to-register paths inside the output stage. The changed nets lie in
+the output stage's rounding and flag logic, between the triangulation
+registers and the output stage's flag and confidence registers. Every arc of
+the models runs from an input port to its first register, or from an output
+register's clock pin to a port, and with the clock tree frozen none of them
+passes a changed net. The coupling to the new wires moves the flat port slacks
+of release 2.0 by at most 3.5 ps against release 1.2 (setup of the depth
+outputs at ss_100C_1v60, 4.873 against 4.876 ns). The model comparison of
+section *Timing model*, with the layout and parasitics of release 2.0 on the
+flat side and the models of release 1.2, stays within -0.005 ns at
+ss_100C_1v60 and +0.004 ns at ff_n40C_1v95. ``make checks`` runs that
+comparison on release 1.2 only.
+
+Both releases end ``SIGNOFF PASS`` in run 46, each with its own sign-off
+configuration. In the sign-off run of release 2.0 the frozen check compares
+the layout with the final database of release 1.2. It finds no change to the
+base layers, ports, pins, pin order, outline, clock tree, met4, via3, met5 and
+via4, no cell added, removed, resized or moved, and seven nets routed again.
+The worst slacks in every mode and corner, the mean clock arrivals and the
+port register skew of release 2.0 differ from those of release 1.2 by less
+than 0.1 ps, and its power and IR drop are the same. The figures of the
+following sections are those of release 1.2 and serve release 2.0 as well,
+apart from the flat port slacks given above.
+
 Pins
 ----
 
 Signal pins lie on met2 (north edge) and met3 (west and east edges).
-Positions are the centres of the pin shapes in the abstract of run 40, in um
-from the block's lower left corner.
+Positions are the centres of the pin shapes in the abstract of run 46, in um
+from the block's lower left corner. That abstract is byte for byte the one
+of run 40 (release 1.1), and release 2.0 keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +251,7 @@ obstruction.
 Power
 -----
 
-.. list-table:: Power, workload run ``test=workload`` at tt_025C_1v80 in func (run 40, estimates)
+.. list-table:: Power, workload run ``test=workload`` at tt_025C_1v80 in func (run 46, estimates)
    :header-rows: 1
 
    * - Figure
@@ -174,7 +261,7 @@ Power
    * - macros
      - 72.7 mW
    * - clock network
-     - 14.7 mW
+     - 14.6 mW
    * - sequential cells
      - 11.6 mW
    * - combinational cells
@@ -190,7 +277,7 @@ its met5 pin shapes. The specification allows 3% per rail (54 mV at 1.8 V).
 The drops of the block and of the top's grid add, so the top's grid keeps
 what the block leaves, measured at the block's met5 straps.
 
-.. list-table:: Static IR drop (run 40, estimates)
+.. list-table:: Static IR drop (run 46, estimates)
    :header-rows: 1
 
    * - Rail
@@ -220,13 +307,13 @@ Insertion delay is the arrival at the latest sink from the block's clock pin,
 on the extracted wires, with the edge that a sky130_fd_sc_hd__buf_4 gives
 the pin. The specification's limits of 3.5 ns of insertion delay and 0.6 ns
 of skew hold at ss_100C_1v60 with the 5% OCV derate, and both clocks meet
-them in run 40. The mean arrival is the sign-off's mean over the registers,
+them in run 46. The mean arrival is the sign-off's mean over the registers,
 midway between early and late, from which the port budgets count. It is
-counted from the input of that buf_4, which adds about 0.17 ns for ``clk``
-and 0.19 ns for ``ring_clk`` at ss_100C_1v60 against an ideal edge at the
+counted from the input of that buf_4, which adds about 0.24 ns for ``clk``
+and 0.22 ns for ``ring_clk`` at ss_100C_1v60 against an ideal edge at the
 pin.
 
-.. list-table:: Clock insertion and skew, run 40
+.. list-table:: Clock insertion and skew, run 46
    :header-rows: 1
    :widths: 12 16 14 16 12 10 10 10
 
@@ -240,80 +327,84 @@ pin.
      - Model's clock tree path, min / max (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 3.017
-     - 3.181 / 3.341
-     - 2.966
-     - 0.375
-     - 0.143
-     - 2.517 / 3.158
+     - 3.075
+     - 3.226 / 3.387
+     - 3.030
+     - 0.357
+     - 0.142
+     - 2.511 / 3.133
    * - ``ring_clk``
      - ss_100C_1v60
-     - 3.089
-     - 3.221 / 3.382
-     - 3.078
-     - 0.304
-     - 0.129
-     - 2.604 / 3.183
+     - 3.108
+     - 3.263 / 3.426
+     - 3.118
+     - 0.308
+     - 0.130
+     - 2.612 / 3.196
    * - ``clk``
      - tt_025C_1v80
-     - 1.674
-     - 1.779 / 1.868
-     - 1.632
-     - 0.236
-     - 0.089
-     - 1.387 / 1.767
+     - 1.707
+     - 1.807 / 1.897
+     - 1.677
+     - 0.221
+     - 0.088
+     - 1.390 / 1.756
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.704
-     - 1.801 / 1.891
-     - 1.690
+     - 1.710
+     - 1.808 / 1.899
+     - 1.697
      - 0.201
      - 0.095
-     - 1.433 / 1.783
+     - 1.427 / 1.777
    * - ``clk``
      - ff_n40C_1v95
-     - 1.114
-     - 1.185 / 1.244
-     - 1.089
-     - 0.155
-     - 0.055
-     - 0.927 / 1.179
+     - 1.135
+     - 1.201 / 1.261
+     - 1.116
+     - 0.145
+     - 0.054
+     - 0.928 / 1.170
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 1.131
-     - 1.199 / 1.259
-     - 1.120
-     - 0.139
+     - 1.134
+     - 1.203 / 1.264
+     - 1.123
+     - 0.140
      - 0.067
-     - 0.952 / 1.189
+     - 0.947 / 1.185
 
 Mean arrival and port register skew are the sign-off's figures. The sink
 figures are the project's clock check, with the earliest sink and the skew
 taken with the derate. The last column holds the rising-edge
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models, which count from an ideal edge at the pin. The sign-off's own clock
-skew figure is 0.357 ns, and its register clock-pin slew at tt_025C_1v80 is
-124 ps against 150 ps.
+skew figure is 0.340 ns, and its register clock-pin slew at tt_025C_1v80 is
+138.5 ps against 150 ps.
 
 The SDCs hold every pin of both trees to a clock-path slew of 0.225 ns at
-every corner. In run 40 the project's slew check passes at every pin of both
-trees, at every corner and in both modes. At ss_100C_1v60 the worst ``clk``
-pin is ``clock_trunk_branch4/A`` at 0.222 ns, and the worst ``ring_clk`` pin
-is the input of the ``ring_clk`` band buffer (``clock_trunk_branch10/A``) at
-0.205 ns. The same two pins are the worst at tt_025C_1v80 (0.138 and
-0.128 ns) and at ff_n40C_1v95 (0.102 and 0.094 ns). The macro clock pins
-read at most 0.102 ns at ss_100C_1v60, 0.059 ns at tt_025C_1v80 and
-0.042 ns at ff_n40C_1v95, all at
-``u_window.u_fixed_row.u_pair0_lane1.u_macro/clk1``. The band runs are the
-thinnest margin of the trees, with their wire extracted at about 0.206 fF/um
-against the 0.18 fF/um planned, and the input of that band buffer read
-0.22534 ns in the layout of run 32.
+every corner. In run 46 the project's slew check passes at every pin of both
+trees, at every corner and in both modes. The worst ``clk`` pin at every
+corner is the register clock pin
+``u_window.u_fix.s9_above[0][28]$_DFF_P_/CLK``, at 0.223 ns at
+ss_100C_1v60, 0.139 ns at tt_025C_1v80 and 0.100 ns at ff_n40C_1v95. The
+same pin sets the sign-off's slew figure. The worst ``ring_clk`` pin is the
+input of the ``ring_clk`` band buffer (``clock_trunk_branch10/A``) at
+ss_100C_1v60 (0.210 ns) and ff_n40C_1v95 (0.095 ns), and a leaf buffer input
+(``clkbuf_2_0__f_u_ring.clock_gate_1.gated_clk_tap4_4/A``) at tt_025C_1v80
+(0.130 ns). The macro clock pins read at most 0.102 ns at ss_100C_1v60,
+0.059 ns at tt_025C_1v80 and 0.042 ns at ff_n40C_1v95, all at
+``u_window.u_fixed_row.u_pair0_lane1.u_macro/clk1``. The band runs, with
+their wire extracted at about 0.206 fF/um against the 0.18 fF/um planned,
+also stay near the limit. The inputs of the ``clk`` band buffers read up to
+0.218 ns at ss_100C_1v60 (``clock_trunk_branch4/A``, 0.222 ns in run 40),
+and one of them read 0.22534 ns in the layout of run 32.
 
 The reader's launching registers and the packer's capturing registers must
 be clocked at the block's mean arrival on the common root. With an ideal
-edge at the pin, that mean is about 2.84 ns for ``clk`` at ss_100C_1v60 (the
+edge at the pin, that mean is about 2.83 ns for ``clk`` at ss_100C_1v60 (the
 reference register's midway arrival). The model's ``max_clock_tree_path``
-for ``clk``, 3.16 ns for the rising and 3.13 ns for the falling edge, is
+for ``clk``, 3.13 ns for the rising and 3.11 ns for the falling edge, is
 about 0.3 ns above it. A top tree builder that balances the block's pin on
 that arc therefore clocks the block's registers about 0.3 ns before the
 top's own, which the stack inputs lose in setup and the outputs lose in hold
@@ -327,12 +418,12 @@ constraints name the register nearest that mean as the reference pin of
 every port delay, its late arrival for maximum delays and its early arrival
 for minimum delays. The register is chosen when the constraints are read, so
 the view SDC is written with the ss_100C_1v60 SPEF read first, and it names
-``g_lane_front[0].u_phase.s3_y[5]$_DFF_P_`` for ``clk`` and
-``u_ring.shadow[624]$_DFF_P_`` for ``ring_clk``. On the extracted wires their
-midway arrivals equal the sign-off's means at ss_100C_1v60 (3.017 and
-3.089 ns). The same SDC is used at tt_025C_1v80 and ff_n40C_1v95, where the
-reference registers of run 32 lay within 4 ps of the means. That offset was
-not measured for run 40. Sign-off drives every input with
+``g_lane_front[1].u_phase.s7_z[13]$_DFF_P_`` for ``clk`` and
+``u_ring.shadow[664]$_DFF_P_`` for ``ring_clk``. On the extracted wires their
+midway arrivals equal the sign-off's means at ss_100C_1v60 (3.075 and
+3.108 ns). The same SDC is used at tt_025C_1v80 and ff_n40C_1v95, where the
+two registers lie 2.0 and 1.6 ps (tt) and 3.6 and 3.0 ps (ff) after the
+means in run 46. Sign-off drives every input with
 sky130_fd_sc_hd__buf_4 and loads every output with 10 fF.
 
 .. list-table::
@@ -491,7 +582,7 @@ transfer or reload is outstanding is refused and sets the sticky
 Scan
 ----
 
-The block has full scan in eight chains (run 40), none of which crosses a
+The block has full scan in eight chains (run 46), none of which crosses a
 clock domain, so no chain has a lockup latch.
 
 .. list-table::
@@ -564,9 +655,9 @@ derates above and a propagated clock. The flat reference register's arrival
 stands in for the reference pin. ``make model-compare`` runs ss_100C_1v60 and
 ff_n40C_1v95 and fails where a group's setup or hold slack differs by more
 than 20 ps, which is under half the hold uncertainty. Both corners pass on
-the models of run 40:
+the models of run 46:
 
-.. list-table:: Worst slack by port group, flat and model, run 40 views (ns)
+.. list-table:: Worst slack by port group, flat and model, run 46 views (ns)
    :header-rows: 1
 
    * - Group
@@ -579,99 +670,219 @@ the models of run 40:
      - ff difference
    * - stack inputs
      - setup
-     - 1.246
      - 1.242
+     - 1.237
      - -0.005
-     - 5.159
-     - 5.161
+     - 5.158
+     - 5.160
      - +0.002
    * - stack inputs
      - hold
-     - 0.320
-     - 0.319
-     - -0.001
-     - 0.050
-     - 0.051
-     - +0.001
-   * - ``stk_ready``
-     - setup
-     - 5.074
-     - 5.071
-     - -0.003
-     - 6.411
-     - 6.413
-     - +0.002
-   * - ``stk_ready``
-     - hold
-     - 1.672
-     - 1.674
-     - +0.003
-     - 0.518
-     - 0.517
-     - -0.001
-   * - depth outputs
-     - setup
-     - 4.910
-     - 4.908
+     - 0.309
+     - 0.307
      - -0.002
-     - 5.961
-     - 5.961
+     - 0.047
+     - 0.048
+     - +0.001
+   * - ``stk_ready``
+     - setup
+     - 5.097
+     - 5.094
+     - -0.002
+     - 6.419
+     - 6.421
+     - +0.002
+   * - ``stk_ready``
+     - hold
+     - 1.660
+     - 1.663
+     - +0.002
+     - 0.515
+     - 0.514
+     - -0.001
+   * - depth outputs
+     - setup
+     - 4.876
+     - 4.874
+     - -0.002
+     - 5.942
+     - 5.943
      - +0.001
    * - depth outputs
      - hold
-     - 0.999
-     - 1.000
-     - +0.001
-     - 0.297
-     - 0.296
+     - 0.996
+     - 0.996
+     - 0.000
+     - 0.295
+     - 0.294
      - -0.001
    * - ring inputs
      - setup
-     - 16.492
-     - 16.489
-     - -0.004
-     - 21.842
-     - 21.845
+     - 16.487
+     - 16.484
+     - -0.003
+     - 21.838
+     - 21.841
      - +0.003
    * - ring inputs
      - hold
-     - 0.878
-     - 0.880
+     - 0.887
+     - 0.889
      - +0.002
-     - 0.260
      - 0.263
-     - +0.003
+     - 0.266
+     - +0.004
    * - ``ring_so``
      - setup
-     - 22.557
-     - 22.558
+     - 22.619
+     - 22.620
      - +0.001
-     - 23.940
-     - 23.943
+     - 23.958
+     - 23.961
      - +0.003
    * - ``ring_so``
      - hold
-     - 1.675
-     - 1.676
-     - +0.001
-     - 0.522
-     - 0.520
-     - -0.001
+     - 1.627
+     - 1.627
+     - 0.000
+     - 0.506
+     - 0.504
+     - -0.002
 
 The difference is the model's slack less the flat slack. The largest is
--0.005 ns at ss_100C_1v60, on the setup of the stack inputs, and +0.003 ns at
-ff_n40C_1v95, on the setup and hold of the ring inputs and the setup of
-``ring_so``. What remains is the 5% derate on the block's wires, which the
-model does not carry. The models are written with the SDC read before the
-SPEF. Read the other way round, the timer makes every clock-to-output arc
-late, by up to 0.14 ns at ss_100C_1v60 (run record *Timing model against
-flat timing*).
+-0.005 ns at ss_100C_1v60, on the setup of the stack inputs, and +0.004 ns at
+ff_n40C_1v95, on the hold of the ring inputs. What remains is the 5% derate on
+the block's wires, which the model does not carry. The models are written with
+the SDC read before the SPEF. Read the other way round, the timer makes every
+clock-to-output arc late, by up to 0.14 ns at ss_100C_1v60 (run record *Timing
+model against flat timing*).
 
-The stack inputs have the smallest flat hold slack of any group, 50 ps at
+The stack inputs have the smallest flat hold slack of any group, 47 ps at
 ff_n40C_1v95 with an ideal edge at the pins and the specification's minimum
 input delay of 0 counted from the reference register's early arrival.
-Sign-off, which drives the pins with sky130_fd_sc_hd__buf_4, reads 64 ps
+Sign-off, which drives the pins with sky130_fd_sc_hd__buf_4, reads 58 ps
 there (``stk_data[205]`` into ``u_input.held_stack[205]$_DFF_P_``).
+
+Spare cells
+-----------
+
+Release 1.2 carries spare gates for later changes in metal only, in 41
+clusters over the standard-cell area. They keep off the clock corridor in
+the middle of the centre band and off the trunk's buffer sites. Centres are
+given in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Place
+     - Clusters
+     - Centres
+   * - centre band, one row on each side of the clock corridor
+     - ``spare0`` to ``spare23``
+     - y = 576 and 861, 12 columns from x = 138 to 2,757, mostly 238 um
+       apart
+   * - side strips, two columns on each side
+     - ``spare24`` to ``spare31``
+     - x = 88, 318, 2,597 and 2,786, y = 242 and 1,210
+   * - beyond the macro rows, at the south and north edges
+     - ``spare32`` to ``spare39``
+     - x = 637, 1,177, 1,717 and 2,257, y = 43 and 1,408
+   * - beside the output stage's registers, just above the corridor
+     - ``spare_out``
+     - (2,794, 761)
+
+Each cluster holds two each of inv_2, buf_4, nand2_2 and nor2_2, one each of
+and2_2, or2_2, a21oi_2, o21ai_2, a22oi_2, mux2_2, xor2_2 and xnor2_2, a
+conb_1 and two diode_2, and ``spare_out`` holds twice that. The reasons for
+the mix and the distances are derived in the implementation notes (section
+*Spare cells and decap*). The farthest standard cell lies 447 um from a
+cluster along the routing directions. A gate is named
+``spare<K>_<kind>_<N>`` (``spare12_nand2_1``), the tie cell ``spare<K>_tie``
+and its net ``spare<K>_tie_lo``, and a diode ``spare<K>_diode_<N>``.
+``make spares`` lists the spares of release 1.2 with their cell, place, cluster
+and use in ``build/sld_decoder/spares.csv``.
+
+Every input of a spare gate is tied low by the cluster's tie net, and its
+output is left open. The gates and the tie nets are dont_touch, so the flow's
+repair leaves them alone. A spare is connected by taking its inputs off the
+tie net onto the new nets and by wiring its output to its loads, all in
+metal. The cluster's diodes also hang on the tie net with their ``DIODE``
+pins. A metal-only change can add no diode, so a new net that breaks the
+antenna rule takes a free spare diode, cut from its tie net and joined to
+the net beside the gate. Where no diode is near, the net can instead be
+lifted to a higher layer just before the gate (a jumper), so that its long
+run is joined to the gate only when the higher layer is etched. A jumper to
+met4 changes the met4 mask, which release 2.0 kept.
+
+Release 2.0 was made in these steps, which ``make eco-layout`` runs at 4
+threads. The router repeats its result only at the same thread count.
+
+#. ``eco/metal.tcl`` reads the final DEF of release 1.2 and finds each lane's
+   usable net (the inverted not-usable flag) and not-saturated net from the
+   named flag nets and the confidence registers. It takes the nearest free
+   and2_2, moves its inputs off the tie net onto those two nets and its output
+   onto the usable net's nine former loads, and writes the patched DEF. No
+   cell is added, removed, moved or resized.
+#. ``eco/held_route.tcl`` reads the patched DEF into a session of its own and
+   turns every other net (42,926 nets, 648,729 shapes) into special wiring,
+   which the router treats as fixed metal. It routes the seven changed nets
+   on met1 to met3 and checks antennas. A net over the rule takes the
+   nearest free diode on a tie net that the change routes anyway and is
+   routed again, so a diode of another cluster needs that cluster's tie net
+   among the changed nets.
+#. ``eco/splice.py`` copies the new wiring of the changed nets into the
+   patched DEF.
+#. ``eco/database.tcl`` builds the database from that DEF, checks antennas
+   and writes the netlist. ``flow/gds.py`` streams the GDS from the DEF in
+   its own folder, since the layer file finds the LEF files relative to the
+   DEF and a DEF streamed from elsewhere loses its signal vias with warnings
+   only.
+#. ``eco/masks.py`` compares the GDS of both releases layer by layer and
+   fails on a moved cell or on any change outside li1 to met3. The frozen
+   check of the release 2.0 sign-off compares the database with that of
+   release 1.2.
+
+The change used ``spare_out_and2_0`` (lane 0) and ``spare_out_and2_1``
+(lane 1), both about 60 um from their loads, and routed seven nets with about
+1,550 um of wire. The longest are the two former usable nets (``net10803`` and
+``net10806``), which now run from their drivers to the spares' inputs, with
+270 and 344 um on met3. They broke the antenna rule at those inputs and took
+``spare_out_diode_2`` and ``spare_out_diode_4``, each 4.7 um from the pin. The
+database then reports no antenna violation. On the layout of release 2.0 the
+output registers have a worst setup slack of +5.775 ns at ss_100C_1v60 and a
+worst hold slack of +0.193 ns at ff_n40C_1v95, and the spares' outputs see at
+most 0.414 ns of slew at ss_100C_1v60.
+
+.. list-table:: Spare cells of both releases
+   :header-rows: 1
+
+   * - Spares
+     - Release 1.2
+     - Used by release 2.0
+     - Left in release 2.0
+     - Left in ``spare_out``
+   * - gates
+     - 672
+     - 2
+     - 670
+     - 30
+   * - tie cells
+     - 41
+     - 0
+     - 41
+     - 1
+   * - diodes
+     - 88
+     - 2
+     - 86
+     - 6
+
+``spare_out`` has no and2_2 left. The nearest free one is in ``spare22``,
+about 140 um from it. ``spares.csv`` is written from release 1.2 and lists
+the two gates and two diodes that release 2.0 used as free, so a change on
+top of release 2.0 must start from its DEF (``build/eco/layout/final.def``)
+and leave those four out.
 
 Outside the checks
 ------------------
@@ -694,6 +905,12 @@ The block's checks left these out:
 * No top flow has read the abstract and the models: the met5 straps landing
   on the block's, the ``clk`` pin, and a top tree builder reading the
   models' clock tree path arcs were not tried.
-* The ECO removes every signal wire and routes the whole design again, which
-  takes about 25 minutes on 8 threads, so a late change to the block costs a
-  full detailed route.
+* Release 2.0 has no views folder of its own. It uses the abstract,
+  constraints and timing models of release 1.2, and its flat port timing was
+  compared with those models outside ``make checks`` (section *Releases*).
+  The project's checks ran on the layout of release 1.2, and release 2.0 was
+  judged by its own sign-off run.
+* The flow's timing ECO removes every signal wire and routes the whole
+  design again, which takes about 25 minutes on 8 threads. A change on the
+  spare cells routes only its own nets instead (section *Spare cells*),
+  which has been done once, for release 2.0.
