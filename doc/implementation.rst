@@ -342,7 +342,7 @@ the tree's thinnest margin.
      - Drives
    * - root
      - ``clock_trunk_root``, ``clock_ring_root``, clkbuf_16
-     - 600 um above the band, about 120 um below the pin
+     - 540 um above the band, about 180 um below the pin
      - the run down to the band, and the west and east band buffers
    * - band
      - ``clock_trunk_west``, ``_east``, ``clock_trunk_branchN``,
@@ -627,7 +627,7 @@ these steps, all measured on the extracted wires:
    (runs 16 and 17), then setup and hold with margins of 0.05 ns, and antennas
    with five rounds at a 30% ratio margin. Detailed routing follows, then up to
    four antenna rounds with a 10% margin, each followed by routing, and the
-   fill is put back.
+   fill is put back with decap first (section *Spare cells and decap*).
 #. **Antenna fallback.** A gate that those rounds leave over the rule has
    its net routed again inside the session: the rounds' diodes within 10 um
    of it in its row are removed, one diode is placed on the side of its pin,
@@ -655,6 +655,132 @@ again inside the session in the same way, without the twin, kept every patch
 isolated. Without the antenna round
 on the new global routes, 424 nets broke the rule after detailed routing and
 three rounds there left one (run 18).
+
+Spare cells and decap
+---------------------
+
+Release 1.2 adds spare gates for changes in metal only. They are created in
+the placement stage, after global placement and before repair, in 41
+clusters, and legalized with the rest. Each cluster holds 16 gates, a
+conb_1 whose LO output ties every spare input low, and two
+sky130_fd_sc_hd__diode_2 on the same tie net. The outputs are left open. The
+gates and the tie nets are dont_touch, so repair neither removes nor buffers
+them, and the final database keeps the mark on them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - inv_2, buf_4
+     - 2 each
+     - inversion, repeaters and hold or slew fixes
+   * - nand2_2, nor2_2
+     - 2 each
+     - any function with the inverters
+   * - and2_2, or2_2, a21oi_2, o21ai_2, a22oi_2
+     - 1 each
+     - enables, joins of flags, and-or terms
+   * - mux2_2, xor2_2, xnor2_2
+     - 1 each
+     - selects, parity and comparisons
+
+The clusters form two rows in the centre band (12 columns 238 um apart,
+halfway between the clock corridor and each macro row), two columns in each
+side strip, and one cluster outside each macro, beyond the macro rows. They
+keep off the clock corridor, which runs from 45 um below to 20 um above the
+middle of the band (the ``clk`` trunk, the ``ring_clk`` trunk 30 um below it
+and the feeds 8 um either side), and a column within 40 um of the ``clk``
+and ``ring_clk`` roots and the side strips' taps moves out of that reach, so
+that the clock stage finds its trunk sites free. The output stage's
+registers lie in the corridor at the east edge, and a double cluster
+(``spare_out``, 32 gates and eight diodes) stands just above the corridor
+beside them.
+
+The farthest standard cell from a cluster is set by the channels between the
+macros. In the band a cell is at most 119 um from a column (159 um beside a
+moved column) and about 150 um from a row, and in a side strip about 115 um
+and 230 um, so within about 310 um. A cell half way up a 397 um channel lies
+about 350 um above the band's rows and 100 to 140 um to one side of the
+nearest column. In run 43 the farthest cell is a buf_6 in the clock channel
+(1,467, 1,209), 447 um from a cluster along the routing directions.
+
+``make spares`` writes the list (``build/sld_decoder/spares.csv``: instance,
+cell, location, cluster, and whether the spare is free, used or a tie) and a
+picture of the clusters, and gives the counts. Release 1.2 has 801 spare
+instances (672 gates, 41 tie cells, 88 diodes), 1.4% of the placed cells
+besides them (run 43).
+
+An ECO connects a spare by taking its inputs off the tie net and onto the
+new nets in metal. A metal-only change can add no diode, so a new net that
+would break the antenna rule takes a spare diode of a nearby cluster, cut
+from its tie net, or is lifted to a higher layer just before the gate, so
+that the long run is not yet joined to the gate while the lower layers are
+etched. The output stage has eight spare diodes for that reason.
+
+Decap is placed in the last fill step, once the ECO stage has removed and
+rebuilt the fill. ``remove_fillers`` deletes decap together with the fill,
+since both are CORE SPACER, so decap placed earlier would be lost. The cells
+are listed from decap_12 down to decap_3 ahead of fill_2 and fill_1, so that
+every gap of three sites or more holds decap. Run 43 has 156,825 decap
+cells: 93,809 decap_12, 25,246 decap_8, 7,157 decap_6, 7,999 decap_4 and
+22,614 decap_3. Their gate-oxide capacitance, from the devices' sizes in the
+kit's netlists and the typical model's 4.148 nm oxide, is about 6.5 nF
+between VPWR and VGND (an estimate, without the bias dependence).
+
+Metal-only change
+-----------------
+
+Release 2.0 makes the saturated depth not usable (specification, section
+*Revision 2.0*) on release 1.2's final layout, with no cell added, removed,
+moved or resized. The base's RTL, tests and scripts stay as they are, so
+``make`` still builds release 1.2, and the change is kept apart:
+
+* ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` change the
+  output stage, the reference model and the testbench. ``make eco-source``
+  applies them to a copy in ``build/eco/source`` and generates the bench
+  cases there with the patched model. The copy's ``design.json`` names its
+  files from the project's root, as the sign-off command reads them.
+* ``make eco-synth`` synthesizes the patched RTL with the base's
+  ``flow/synth.tcl`` into ``build/eco/synth.v``, the netlist that the
+  equivalence check of release 2.0 compares with.
+* ``make eco-layout`` runs the layout change on a copy of the base's final
+  DEF, in ``build/eco/layout``, at 4 threads.
+
+Synthesis maps the output stage's not-usable flag as an inverter on a
+"usable" net, which also feeds the eight AND gates in front of each lane's
+confidence register bits (the registers clear on the zero confidence as a
+synchronous reset). The saturation flag is an inverter on a "not saturated"
+net from a nor3 of the rounding. In each lane one spare and2_2 takes the
+usable net and the not-saturated net and drives the usable net's nine former
+loads, which is the new rule seen from its active-low side:
+``eco/metal.tcl`` finds the nets from the named flag nets and the
+confidence registers, follows the buffer trees, takes the free spare nearest
+to the loads, moves its inputs off the tie net and writes the patched DEF.
+
+The router, run on the database, also reworks untouched nets: it left ten
+trunk nets open in run 34 and dropped 745 met3 minimum-area patches in run
+36. The changed nets are therefore routed in a scratch session
+(``eco/held_route.tcl``) that reads the patched DEF and turns every other
+net into special wiring, each of its shapes a special box, so that the
+router treats them as fixed metal. The routing layers are met1 to met3, so
+met4 and via3 stay as they were, and met5 and via4 carry only the grid.
+``eco/splice.py`` then copies the new wiring of the changed nets into the
+patched DEF, and the GDS is streamed from that DEF in its own folder, since
+the flow's layer file finds the LEF files relative to the DEF. A new net
+that breaks the antenna rule takes the nearest free spare diode on a tie
+net that the change routes anyway, and is routed again. No antenna repair and
+no refill run.
+
+``eco/masks.py`` compares the GDS of both releases layer by layer and fails
+on any change outside li1, mcon, met1, via, met2, via2 and met3, or on any
+cell that moved. It failed, as it should, on a copy with one cell moved by
+0.46 um and on one with a widened met5 stripe. The release 2.0 sign-off
+configuration (``signoff/sld_decoder_eco.toml``) has the base's limits and
+settings, and a ``[frozen]`` table that holds the base layers, ports, pins,
+pin order, outline, clock tree, met4, via3, met5 and via4 of release 1.2,
+with goals of no cell added, removed, resized or moved.
 
 Hand-off views
 --------------
@@ -717,54 +843,57 @@ fails if a port has no label.
 Sign-off
 --------
 
-``make signoff`` builds every stage from the kit on, the views, and the
-checks of ``flow/checks.mk`` (scan shift through every chain, four-state
-reset, clock insertion and skew, clock-path slew, floorplan shape, timing
-model against flat timing), then runs
-``signoff run signoff/sld_decoder.toml -j 12`` into
-``build/signoff/sld_decoder``. Open items would stand in ``signoff/pending``
-with their figures (none is open), and ``runs/signoff.csv`` holds the
-recorded figures. From a clean clone it took 1 h 19 min (run 42, run record
-*Runs 40 to 42*), partly beside another run.
+``make signoff`` builds every stage from the kit on, the views, the spare
+list and release 2.0's copy, synthesis and layout, then runs the checks of
+``flow/checks.mk`` (scan shift through every chain, four-state reset, clock
+insertion and skew, clock-path slew, floorplan shape, timing model against
+flat timing), the scan shift on release 2.0's netlist, and
+``signoff run signoff/sld_decoder.toml -j 12`` and
+``signoff run signoff/sld_decoder_eco.toml -j 12`` into
+``build/signoff/sld_decoder`` and ``build/signoff/sld_decoder_eco``. Open
+items would stand in ``signoff/pending`` with their figures (none is open),
+and ``runs/signoff.csv`` holds the recorded figures of both configurations.
+On run 46's build the two sign-off runs took about 22 and 25 minutes beside
+other runs, most of it in DRC.
 
 Results
 -------
 
-.. list-table:: Sign-off, run 40 (POLY_DEGREE 2, routed database after the ECO; run 41 the same)
+.. list-table:: Sign-off of release 1.2, run 46 (POLY_DEGREE 2, routed database after the ECO)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - worst setup, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
-     - +0.591 / +3.871 / +4.442 ns
+     - +0.620 / +3.944 / +4.499 ns
      - 0
    * - worst hold, func, ss / tt / ff
-     - +0.304 / +0.129 / +0.054 ns
+     - +0.256 / +0.133 / +0.055 ns
      - 0
    * - worst setup and hold, shift, ss / ff
-     - +7.459 ns / +0.054 ns
+     - +7.428 ns / +0.055 ns
      - 0
    * - total negative slack, every mode and corner
      - 0
      - 0
    * - ``clk`` insertion delay at ss, latest sink, with / without the 5% derate
-     - 3.341 / 3.181 ns
+     - 3.387 / 3.226 ns
      - 3.5 ns
    * - ``ring_clk`` insertion delay at ss, latest sink, with / without the derate
-     - 3.382 / 3.221 ns
+     - 3.426 / 3.263 ns
      - 3.5 ns
    * - skew at ss with the derate, ``clk`` / ``ring_clk`` (project's check)
-     - 0.375 / 0.304 ns
+     - 0.357 / 0.308 ns
      - 0.6 ns
    * - clock skew and port register skew (sign-off)
-     - 0.357 ns, 0.143 ns
+     - 0.340 ns, 0.142 ns
      - 0.6 ns, 0.5 ns
    * - register clock-pin slew at tt, worst (sign-off)
-     - 124 ps
+     - 139 ps
      - 150 ps
    * - clock-path slew at ss, worst pin of ``clk`` / ``ring_clk`` (project's check)
-     - 0.222 / 0.205 ns, none over (tt 0.138 / 0.128, ff 0.102 / 0.094; macro pins at most 0.102 ns)
+     - 0.223 / 0.210 ns, none over (tt 0.139 / 0.130, ff 0.100 / 0.095; macro pins at most 0.102 ns)
      - 0.225 ns
    * - global-route overflow
      - 0
@@ -776,13 +905,13 @@ Results
      - 0
      - 0
    * - power, workload (clock)
-     - 118.4 mW (14.7 mW)
+     - 118.4 mW (14.6 mW)
      -
    * - static IR drop
      - 0.045% (0.81 mV)
      - 3%
    * - placed cells
-     - 46,043
+     - 46,757, of which 801 spare instances
      -
 
 Figures that involve the macros rest on their typical-only view and are

@@ -80,7 +80,19 @@ long input net broke the antenna rule at the spare's pin (met3 side area
      - 129.0
 
 The tie net of the output stage's cluster is routed again as a whole (its
-four used pins leave it), rather than trimmed.
+four used pins leave it), rather than trimmed. The spare list of release 2.0,
+written by the base's ``flow/spares.tcl`` on the change's database
+(``OUT=build/eco/layout``), reads four spares used and 756 free:
+
+.. code-block:: text
+
+   spares: a21oi_2 42 a22oi_2 42 and2_2 42 buf_4 84 conb_1 41 diode_2 88 free 756 inv_2 84 mux2_2 42 nand2_2 84 nor2_2 84 o21ai_2 42 or2_2 42 tie 41 used 4 xnor2_2 42 xor2_2 42
+   decap: 156726 cells, 6.5 nF between VPWR and VGND (estimate)
+
+The decap count is release 1.2's, since no cell moved. The database of
+release 2.0 is read back from its DEF, which carries no dont_touch mark, so
+its spares are no longer marked; a change that starts from it should mark
+them again.
 
 Masks
 -----

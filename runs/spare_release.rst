@@ -140,6 +140,8 @@ reset state, insertion within 3.5 ns and skew within 0.6 ns at ss, every
 clock pin within 0.225 ns in both modes at three corners, the outline, and
 the model against flat timing (largest difference -0.005 ns at ss, +0.004
 ns at ff). The table of release 1.2 against release 1.1 is in the README.
+With ``--release`` on the recorded figures, release 1.2 passed 30 checks and
+release 2.0 32.
 
 .. code-block:: text
 

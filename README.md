@@ -13,77 +13,112 @@ buffers, and `POLY_DEGREE` is 2.
 
 ![layout](runs/layout.png)
 
-This is **release 1.1** of the block. Its figures come from run 40, built
-by the flow of commit b63878d, and from its clean rebuild, run 41, which
-`make signoff` ran from a fresh clone of that commit in another folder with
-an empty build folder and an empty HOME (`runs/release_rebuild.rst`). Every
-database and view of run 41 is byte for byte run 40's but for the time
-stamps in the GDS and SPEF files. On the layout of run 40 the sign-off
-command ended `SIGNOFF PASS` (28 checks, figures recorded in
-`runs/signoff.csv`), the project's own checks all pass, and nothing is
-open in `signoff/pending`. Run 41 ended `SIGNOFF FAIL` on the record check
-alone, since its commit held the figures of release 1.0. Run 42, `make
-signoff` of commit 3e23806 (which holds run 40's figures) from a fresh clone,
-an empty build folder and an empty HOME, took 1 h 19 min, built the same
-databases again and ended `SIGNOFF PASS` with 29 checks, the record
-included; the release bars (`--release`) pass as well (*Clean-checkout
-sign-off* in the same record).
+This is **release 2.0** of the block, a change in metal only of **release
+1.2**. Release 1.2 is release 1.1's function and ports with 672 spare gates,
+88 spare diodes and 6.5 nF of decap added to the layout. Release 2.0 makes a pixel
+whose depth saturates not usable as well (flag bit 0 set, confidence 0;
+specification, section *Revision 2.0*). It is made from release 1.2's final
+layout by the patches and scripts in `eco/`, on two spare gates, with no
+cell added, removed, moved or resized and only seven masks made again (li1,
+mcon, met1, via, met2, via2, met3). Both releases are built by the files of
+commit 294eafd, whose flow of release 1.2 is that of commit 93bf8d9; later
+commits change records, documents and CI alone. From commit 294eafd on,
+release 1.2's RTL, tests and scripts are frozen, and any later change goes
+into `eco/` as release 2.0's did.
 
-Release 1.1 differs from release 1.0 (run 32, commit 9674e3a) in three flow
-changes:
+Both releases are signed off on run 46, built by that flow from run 42's
+global placement: `signoff run signoff/sld_decoder.toml` ended
+`SIGNOFF PASS` with 29 checks for release 1.2 and `signoff run
+signoff/sld_decoder_eco.toml` ended `SIGNOFF PASS` with 31 checks for release
+2.0, frozen and equivalence against the new netlist included; the figures of
+both are recorded in `runs/signoff.csv`. The project's own checks all pass on
+run 46 and nothing is open in `signoff/pending` (`runs/spare_release.rst`,
+`runs/metal_eco.rst`). With `--release`, both configurations passed on run
+46 as well (30 and 32 checks, the records included). Run 47, `make signoff` of commit 3d6970c from a fresh clone with
+an empty build folder and an empty HOME, rebuilt every database of run 46
+byte for byte through the routed one; its end is recorded in
+`runs/spare_release.rst`.
 
-- Placement and repair legalize without `optimize_mirroring`, which broke a
-  tie between two ring flops by an order that followed the process
-  environment, so that one commit built two layouts (run 37,
-  `runs/clean_rebuild.rst`). The flow now repeats itself byte for byte.
-- The ECO routes a net again on the clock layers, with a diode on its
-  pin's side, where its antenna rounds leave a gate over the rule (run 39,
-  `runs/antenna_reroute.rst`).
-- ECO twins take a free name where the clock stage has taken theirs.
+Release 1.1 met the clock-path slew limit by 3 ps, and the respin with spares
+first lost it (0.232 ns, run 43): signal wires of the ECO's fresh routes ran
+beside the pixel clock's root run and doubled its coupling, and the ECO's
+antenna rounds on the global routes put two diodes on a band run that the
+checker had already passed. The root now stands 540 um above the band
+instead of 600, and the ECO takes such diodes off the trunk again; the
+worst clock pin reads 0.223 ns at ss (run 46). A wider trunk spacing, tried
+first, pushed a band run 40 um aside and made it worse (run 44).
 
-The clock targets are judged as the requirements state them, at ss with the
-SDC's 5% OCV derate: both clocks meet 3.5 ns of insertion and 0.6 ns of
-skew, and every pin of both trees meets the SDCs' clock-path slew limit of
-0.225 ns at every corner and mode, which release 1.0 missed on one pin by
-0.34 ps. Setup at ss is +0.591 ns, 26 ps below release 1.0's +0.617 ns, on
-the same phase-unit path in another lane; the reason is written under
-*Setup at ss* in `runs/release_rebuild.rst`.
-
-The RTL is frozen at commit 7ef81a7. Later RTL changes need a reason from a
-report, a review or a failing test. Timing flat across a hierarchy does not
-apply, since the block is one flat level.
+The RTL is frozen at commit 7ef81a7; release 2.0's change to it is
+`eco/rtl.patch`. Timing flat across a hierarchy does not apply, since the
+block is one flat level.
 
 ## Targets and results
 
-Figures come from the sign-off run and `make checks` on the layout of run 40
-unless another source is named; run 41 gave the same. Timing and power
-figures involve the macros' typical-only view, with its 10% derate, and are
-estimates.
+Figures come from run 46: its two sign-off runs and `make checks` on release
+1.2's layout, and `make eco-layout` for release 2.0. Timing and power figures
+involve the macros' typical-only view, with its 10% derate, and are
+estimates. Release 2.0 has release 1.2's figures wherever the table gives one
+figure, since its sign-off read the same slacks, clocks, power and drop to the
+table's precision.
 
 | Target | Specification's figure | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.591 ns, TNS 0 (func); +3.871 ns at tt, +4.442 ns at ff | run 40 sign-off |
-| Hold with 50 ps uncertainty | no negative slack | +0.054 ns at ff_n40C_1v95, +0.129 at tt, +0.304 at ss (func) | run 40 sign-off |
-| Scan shift at 50 ns | no negative slack | setup +7.459 ns at ss, hold +0.054 ns at ff | run 40 sign-off |
-| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.143 ns | run 40 sign-off |
-| Clock insertion delay, every sink and the 16 macro clock pins, at ss with 5% OCV | at most 3.5 ns | clk 3.341 ns, ring_clk 3.382 ns (3.181 and 3.221 ns without the derate) | `make checks`, run 40 |
-| Clock skew at ss with 5% OCV | at most 0.6 ns | clk 0.375 ns, ring_clk 0.304 ns; sign-off's figure 0.357 ns | `make checks` and sign-off, run 40 |
-| Register clock-pin slew at tt | at most 150 ps (sign-off) | 124 ps | run 40 sign-off |
-| Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns (SDC) | met at every pin: ss worst clk 0.222 ns (`clock_trunk_branch4/A`), ring_clk 0.205 ns (`clock_trunk_branch10/A`); macro clock pins at most 0.102 ns (`u_window.u_fixed_row.u_pair0_lane1.u_macro/clk1`); tt 0.138 and 0.128 ns, ff 0.102 and 0.094 ns | `make checks`, run 40 |
-| Outline | at most 4,200,000 um2 (2:1 at 45%) | 2,897.9 x 1,448.95 um, 4,198,912 um2, 45.04% starting utilization | run 40 sign-off, `make checks` |
-| Pin edges, macro rows and orientation, chains, layers | as planned | all held | `make check`, CI |
-| Signal layers | met1 to met4 | no signal wire on met5 | run 40 sign-off |
-| Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | run 40 sign-off |
-| Power, workload | | 118.4 mW, of which clock 14.7 mW | run 40 sign-off |
-| Latency | at most 536 cycles | 530 cycles | bench `test=workload` |
-| Throughput | no stall over full frames | 0 stall cycles | bench `test=workload` |
-| Size | about 38,000 placed cells | 33,298 synthesized, 46,043 placed (POLY_DEGREE 2) | run 40 sign-off |
-| DRC | no violation | 0 | run 40 sign-off |
-| LVS | clean | clean | run 40 sign-off |
-| Antennas | no violation | 0 | run 40 sign-off |
-| Timing model against flat timing, every port group, ss and ff | within 20 ps (project's check) | largest difference -0.005 ns at ss, +0.003 ns at ff | `make model-compare`, run 40 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, commit f43df05 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, commit f43df05 |
+| Pixel clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.5 ns | WNS +0.620 ns, TNS 0 (func); +3.944 ns at tt, +4.499 ns at ff | run 46, both sign-offs |
+| Hold with 50 ps uncertainty | no negative slack | +0.055 ns at ff_n40C_1v95, +0.133 at tt, +0.256 at ss (func) | run 46, both sign-offs |
+| Scan shift at 50 ns | no negative slack | setup +7.428 ns at ss, hold +0.055 ns at ff | run 46, both sign-offs |
+| Changed paths of release 2.0 | no negative slack | setup +5.775 ns at ss, hold +0.193 ns at ff (output registers' D pins) | `eco/timing.tcl`, run 46 |
+| Port budgets (5.0, 5.6, 25 ns) and drivers | as in the limits | sdc and constrained checks pass; port skew 0.142 ns | run 46 sign-off |
+| Clock insertion delay, every sink and the 16 macro clock pins, at ss with 5% OCV | at most 3.5 ns | clk 3.387 ns, ring_clk 3.426 ns (3.226 and 3.263 ns without the derate) | `make checks`, run 46 |
+| Clock skew at ss with 5% OCV | at most 0.6 ns | clk 0.357 ns, ring_clk 0.308 ns; sign-off's figure 0.340 ns | `make checks` and sign-off, run 46 |
+| Register clock-pin slew at tt | at most 150 ps (sign-off) | 139 ps | run 46 sign-off |
+| Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns (SDC) | met at every pin: ss worst clk 0.223 ns (`u_window.u_fix.s9_above[0][28]` clock pin), ring_clk 0.210 ns (`clock_trunk_branch10/A`); macro clock pins at most 0.102 ns; tt 0.139 and 0.130 ns, ff 0.100 and 0.095 ns | `make checks`, run 46 |
+| Outline | at most 4,200,000 um2 (2:1 at 45%) | 2,897.9 x 1,448.95 um, 4,198,912 um2, 45.04% starting utilization | run 46 sign-off, `make checks` |
+| Pin edges, macro rows and orientation, chains, layers | as planned | all held; release 2.0 holds release 1.2's pins, outline, clock tree, base layers, met4 and met5 (frozen) | `make check`, CI, release 2.0 sign-off |
+| Signal layers | met1 to met4 | no signal wire on met5 | run 46 sign-off |
+| Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | run 46 sign-off |
+| Power, workload | | 118.4 mW, of which clock 14.6 mW | run 46 sign-off |
+| Latency | at most 536 cycles | 530 cycles | bench `test=workload`, both releases |
+| Throughput | no stall over full frames | 0 stall cycles | bench `test=workload`, both releases |
+| Size | about 38,000 placed cells | 33,298 synthesized (33,304 for 2.0), 46,757 placed with 801 spare instances | run 46 sign-off |
+| DRC | no violation | 0 | run 46, both sign-offs |
+| LVS | clean | clean | run 46, both sign-offs |
+| Antennas | no violation | 0 | run 46, both sign-offs |
+| Timing model against flat timing, every port group, ss and ff | within 20 ps (project's check) | largest difference -0.005 ns at ss, +0.004 ns at ff | `make model-compare`, run 46 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, both releases | CI and sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20, both releases | CI and sign-off |
+
+### Release 1.2 against release 1.1
+
+Release 1.1 is run 40, release 1.2 is run 46. Slacks are sign-off's.
+
+| Figure | 1.1 | 1.2 |
+|---|---|---|
+| WNS func, ss / tt / ff (ns) | +0.591 / +3.871 / +4.442 | +0.620 / +3.944 / +4.499 |
+| TNS, every mode and corner | 0 | 0 |
+| Hold func, ss / tt / ff (ns) | +0.304 / +0.129 / +0.054 | +0.256 / +0.133 / +0.055 |
+| WNS shift, ss / tt / ff (ns) | +7.459 / +9.718 / +10.705 | +7.428 / +9.716 / +10.713 |
+| Hold shift, ss / tt / ff (ns) | +0.353 / +0.129 / +0.054 | +0.343 / +0.134 / +0.055 |
+| clk insertion at ss, with / without the derate (ns) | 3.341 / 3.181 | 3.387 / 3.226 |
+| clk skew at ss with the derate (ns) | 0.375 | 0.357 |
+| clk worst clock-path slew at ss (ns) | 0.222 | 0.223 |
+| ring_clk insertion at ss, with / without the derate (ns) | 3.382 / 3.221 | 3.426 / 3.263 |
+| ring_clk skew at ss with the derate (ns) | 0.304 | 0.308 |
+| ring_clk worst clock-path slew at ss (ns) | 0.205 | 0.210 |
+| Utilization (sign-off) | 49.98% | 50.13% |
+| Placed cells | 46,043 | 46,757 (801 of them spares) |
+| Power, workload | 118.4 mW | 118.4 mW |
+| Static IR drop | 0.045% | 0.045% |
+
+### Release 2.0 against release 1.2
+
+| Figure | Value |
+|---|---|
+| Spares used | `spare_out_and2_0`, `spare_out_and2_1` (one and2_2 per lane) and the diodes `spare_out_diode_2`, `spare_out_diode_4` |
+| Spares left | 670 of 672 gates, 86 of 88 diodes, all 41 ties |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (frozen) |
+| Nets routed again | 7 (the two usable nets, the two not-saturated nets, the two new nets, the output cluster's tie net) |
+| Masks made again | li1, mcon, met1, via, met2, via2, met3 |
+| Masks held | every front-end layer (diffusion, poly, wells, implants, licon), via3, met4, via4, met5 |
 
 The requirements' insertion delay is judged by `scripts/clock_insertion.tcl`
 from the clock port to every sink, the macro clock pins included, at the slow
@@ -104,14 +139,30 @@ and 50,317 at 4, so the block is built at degree 2, the smallest that the
 requirements accept, and the count cannot come nearer without cutting
 function (`doc/specification.rst`, section *Size*).
 
-CI (`.ci/run` with an empty HOME on a clean clone of commit c948073) took
-318 s, beside a sign-off run.
+CI (`.ci/run` with an empty HOME on a clean clone of commit 3d6970c) took
+332 s, beside a sign-off run.
+
+## Releases
+
+| Release | What it is | Built by | Signed off by |
+|---|---|---|---|
+| 1.2 | release 1.1's function, with spare cells, spare diodes and decap | `make final views spares` into `build/sld_decoder` | `signoff run signoff/sld_decoder.toml` |
+| 2.0 | the saturated depth is not usable; metal only on 1.2 | `make eco-source eco-synth eco-layout` into `build/eco` (from 1.2's final layout) | `signoff run signoff/sld_decoder_eco.toml` |
+
+`make signoff` builds both from a clean checkout, runs the project's checks
+(and the scan shift on release 2.0's netlist) and both sign-off runs. The
+spare list is `build/sld_decoder/spares.csv` (instance, cell, location,
+cluster, use) and its picture `runs/spares.png`. Release 2.0's layout,
+netlist and GDS are `build/eco/layout/final.odb`, `final.v` and `final.gds`,
+and `build/eco/layout/masks.txt` compares its GDS with release 1.2's layer
+by layer.
 
 ## Hand-off views
 
-`make views`, part of `make signoff`, writes them into `build/sld_decoder/views`.
-`doc/integration.rst` gives how each was made, what it leaves out, and how the
-top uses it.
+`make views`, part of `make signoff`, writes release 1.2's views into
+`build/sld_decoder/views`. `doc/integration.rst` gives how each was made,
+what it leaves out, how the top uses it, and which of them release 2.0
+changes.
 
 | View | File |
 |---|---|
@@ -127,81 +178,88 @@ top uses it.
 These stand outside what the sign-off command and the project's checks fail
 on, and are listed so that integration sees them:
 
-- The clock-path limit is met with little margin: the worst pin, `clk`'s
-  `clock_trunk_branch4/A`, reads 0.222 ns at ss against 0.225 ns. The band
-  runs of both trunks are planned at 0.18 fF/um and come out at about
-  0.206 fF/um, so each band buffer drives about 0.125 pF against its
-  0.11 pF budget and the band's far inputs sit between 0.205 and 0.225 ns
-  at ss; in release 1.0's layout one of them read 0.22534 ns. A second
-  route of the same 490 um run came out 15% heavier (run 36). Planning the
+- The clock-path limit is met with little margin: the worst pin, a register
+  clock pin of the fix unit, reads 0.223 ns at ss against 0.225 ns, and the
+  trunk's band runs 5 ps or more below it. The band runs of both trunks are
+  planned at 0.18 fF/um and come out at about 0.2 fF/um, and a run's coupling
+  follows the signal wires that the ECO's routing lays beside it: release
+  1.2's first build lost the limit that way (0.232 ns, run 43). Planning the
   band at its extracted figure adds an express stage, about 0.2 ns, to the
   far `ring_clk` taps (`runs/eco_clock_twin.rst`).
-- `ring_clk` meets 3.5 ns of insertion by 118 ps with the derate, since its
-  pin stands at the east end of the north edge and its farthest sinks lie
-  about 3 mm away.
-- Setup at ss (+0.591 ns) sits 26 ps below release 1.0's, on the phase
-  unit's 22-cell path from `s3_y` to `s4_y`; the placement without the
-  mirroring step put that path's cells and clocks a little differently
-  (`runs/release_rebuild.rst`, *Setup at ss*).
-- The ECO's antenna fallback gives a net that its rounds leave over the
-  rule the clock nets' layers for one more route, by setting its type to
-  clock for the global route and back after; it leans on the global router
-  reading that type, and it has run on one net (run 39). A gate whose net
-  stays over the rule after it is left for sign-off to report.
+- `ring_clk` meets 3.5 ns of insertion by 74 ps with the derate, 44 ps less
+  than release 1.1, since its pin stands at the east end of the north edge
+  and its farthest sinks lie about 3 mm away.
+- The ECO takes the antenna rounds' estimate diodes off the trunk's nets
+  before detailed routing and leaves the judgement to the checker after it;
+  a trunk net that truly broke the rule would then be reported, not mended.
+- Release 2.0 uses the output cluster's spare diodes, which sit on the
+  cluster's tie net; a change elsewhere can use only the diodes of tie nets
+  that it routes anyway, or lift its net to a higher layer near the gate,
+  which `eco/held_route.tcl` does not do. The tie net of a used cluster is
+  routed again whole.
+- Release 2.0's database is read back from its DEF, not written from release
+  1.2's database, so its spares carry no dont_touch mark, and its timing
+  models were not written again (1.2's models against 2.0's flat timing
+  differ by at most 5 ps, a query that `make checks` does not run).
+- The spare mix has no flop: a change that needs a register needs new base
+  layers.
+- The ECO's antenna fallback gives a net that its rounds leave over the rule
+  the clock nets' layers for one more route; it has run on one net (run 39).
 - The balancing after the tree is set on placement estimates and the ECO
-  takes balance buffers out again on the extracted wires (53 in run 40), so the
-  routed arrivals are not what the clock stage prints.
+  takes balance buffers out again on the extracted wires, so the routed
+  arrivals are not what the clock stage prints.
 - DRC ran without the density rules (sign-off: "density was not checked"),
   and the macros are black boxes to DRC and LVS.
 - The netlist comparisons ran with `scan_en` at 0 and do not compare the
-  `scan_out` ports; the scan shift simulation covers the chains.
+  `scan_out` ports; the scan shift simulation covers the chains of both
+  releases.
 - Power comes from activity without cell delays, so glitch power is left
-  out, and the macros' power is what their typical Liberty view states.
+  out, and the macros' power is what their typical Liberty view states. The
+  decap's capacitance is an estimate from gate oxide alone.
 - The timing models were compared with flat timing at ss and ff in
-  functional mode only; the tt model, the shift mode and the scan ports were
-  not compared, and the abstract has not been tried in a top flow.
-- The ECO removes every signal wire and routes the whole design again, which
-  takes about 25 minutes on 8 threads; routing only the changed nets did not
-  converge (run record *First sign-off run*). A later stage that routed only
-  its changed nets on the ECO's database, read back from disk, reworked
-  untouched nets and left ten trunk nets open (run 34,
-  `runs/trim_incremental.rst`); inside the ECO's own session the same routing
-  kept to its nets (runs 36 and 39), though in run 36 the layout lost 745
-  met3 minimum-area patches by a step that was not isolated.
+  functional mode only, and the abstract has not been tried in a top flow.
+- The flow's ECO removes every signal wire and routes the whole design
+  again, about 25 minutes on 8 threads. Release 2.0's change routes only its
+  nets, in a scratch session with every other net held, which the flow's
+  own ECO does not use.
 
 ## Repository
 
 | Path | Contents |
 |---|---|
-| `doc/specification.rst` | the specification: units, pipeline, number formats, row buffers, flush, fix, steppers, configuration, resets, clocks |
+| `doc/specification.rst` | the specification: units, pipeline, number formats, row buffers, flush, fix, steppers, configuration, resets, clocks, revision 2.0 |
 | `doc/interface.rst` | ports, stack and depth formats, ring commands and fields, status, where requests meet |
-| `doc/implementation.rst` | floorplan, pins, power grid, clock trunk, flow stages, with sizes and margins derived |
+| `doc/implementation.rst` | floorplan, pins, power grid, clock trunk, flow stages, spare cells and decap, the metal-only change, with sizes and margins derived |
+| `doc/integration.rst` | the hand-off views and how the top uses them, the releases and the spare cells |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `rtl/` | SystemVerilog, one module per file; `sld_decoder` is the top |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench (eleven runs) |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and the SDC by mode |
+| `eco/` | release 2.0: the patches to the RTL, model and bench, the layout change's scripts, and the make fragments |
 | `scripts/` | the project's own checks (scan shift, reset state, clock insertion and skew, clock slew, outline) |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items (`pending`) |
+| `signoff/` | the sign-off configurations of both releases, the specification's limits and the open items (`pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` from `signoff run signoff/sld_decoder.toml` signs the block
+only `SIGNOFF PASS` from `signoff run signoff/sld_decoder.toml` (release 1.2)
+and `signoff run signoff/sld_decoder_eco.toml` (release 2.0) signs the block
 off. It also needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, KLayout, Magic and Netgen, Python 3 with pytest, the sky130A
-PDK (sky130_fd_sc_hd and sky130_sram_macros) in `$PDK_ROOT`.
+Icarus Verilog, KLayout, Magic and Netgen, Python 3 with pytest and numpy,
+GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
+`$PDK_ROOT`.
 
 ## Use
 
 | Command | Work |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make place` | kit set-up, synthesis, floorplan, grid, scan flops, placement |
-| `make final views` | clock trees, routing, GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | the project's own checks on the built layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the project's checks and the whole `signoff` run (1 h 19 min in run 42 and 1 h 20 min in run 41, each partly beside another run; 43 min in run 38) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the model's tests, release 2.0's bench on the patched copy, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make place` | kit set-up, synthesis, floorplan, grid, scan flops, placement with the spare cells |
+| `make final views spares` | clock trees, routing, GDS, the hand-off views, the spare list and picture (release 1.2) |
+| `make eco-source eco-synth eco-layout` | release 2.0: the patched copy, its synthesis, and the metal-only change of release 1.2's final layout |
+| `make checks` | the project's own checks on release 1.2's layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing |
+| `make signoff` | both releases from a clean checkout, the project's checks and both `signoff` runs (about 2 hours) |
 
 `build/` holds every result and is never committed.
-
