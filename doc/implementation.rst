@@ -853,7 +853,7 @@ flat timing), the scan shift on release 2.0's netlist, and
 ``build/signoff/sld_decoder`` and ``build/signoff/sld_decoder_eco``. Open
 items would stand in ``signoff/pending`` with their figures (none is open),
 and ``runs/signoff.csv`` holds the recorded figures of both configurations.
-On run 46's build the two sign-off runs took about 22 and 25 minutes beside
+On run 46's build the two sign-off runs took about 23 and 22 minutes beside
 other runs, most of it in DRC.
 
 Results
