@@ -24,7 +24,10 @@ record *Runs 40 to 42*). The flow of release 1.0 (run 32) ended placement and re
 with ``optimize_mirroring``, which broke a tie between two ring shift
 register flops by an order that followed the process environment, down to
 one unused variable, so that a rebuild came out as run 32 or as run 37 (run
-record *Clean rebuild by make signoff*); the step is no longer run.
+record *Clean rebuild by make signoff*); the step is no longer run. Run 47,
+``make signoff`` of release 2.0's records from a fresh clone, wrote every
+database of both releases byte for byte as run 46 did, the change of release
+2.0 at its own 4 threads included.
 
 .. list-table::
    :header-rows: 1

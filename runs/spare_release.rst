@@ -143,6 +143,25 @@ ns at ff). The table of release 1.2 against release 1.1 is in the README.
 With ``--release`` on the recorded figures, release 1.2 passed 30 checks and
 release 2.0 32.
 
+Run 47: clean rebuild
+---------------------
+
+``make signoff`` of commit 3d6970c, which holds run 46's flow and recorded
+figures, in a fresh clone with an empty build folder and an empty HOME, 8
+threads, partly beside CI and the release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS sld_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sld_decoder_eco: 32 passed; not applicable: rebuilt, levels
+   run47: exit 0 after 6916 s
+
+Every stage's database from synthesis to ``final.odb``, ``final.def`` and
+``final.v`` of release 1.2, and every file of release 2.0 (synthesis,
+patched, routed and spliced DEF, database, netlist, mask and timing reports),
+was byte for byte run 46's. The project's checks passed, the scan shift on
+both releases' netlists included.
+
 .. code-block:: text
 
    spares: 41 clusters, 801 instances

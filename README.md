@@ -34,10 +34,12 @@ signoff/sld_decoder_eco.toml` ended `SIGNOFF PASS` with 31 checks for release
 both are recorded in `runs/signoff.csv`. The project's own checks all pass on
 run 46 and nothing is open in `signoff/pending` (`runs/spare_release.rst`,
 `runs/metal_eco.rst`). With `--release`, both configurations passed on run
-46 as well (30 and 32 checks, the records included). Run 47, `make signoff` of commit 3d6970c from a fresh clone with
-an empty build folder and an empty HOME, rebuilt every database of run 46
-byte for byte through the routed one; its end is recorded in
-`runs/spare_release.rst`.
+46 as well (30 and 32 checks, the records included). Run 47, `make signoff` of commit 3d6970c (the flow and records of run 46)
+from a fresh clone with an empty build folder and an empty HOME, as the Use
+table below gives it, took 1 h 55 min and ended with both configurations at
+`SIGNOFF PASS` (30 and 32 checks, the records included) and every project
+check passing; every database, netlist and DEF of both releases was byte for
+byte run 46's.
 
 Release 1.1 met the clock-path slew limit by 3 ps, and the respin with spares
 first lost it (0.232 ns, run 43): signal wires of the ECO's fresh routes ran
@@ -260,6 +262,6 @@ GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 | `make final views spares` | clock trees, routing, GDS, the hand-off views, the spare list and picture (release 1.2) |
 | `make eco-source eco-synth eco-layout` | release 2.0: the patched copy, its synthesis, and the metal-only change of release 1.2's final layout |
 | `make checks` | the project's own checks on release 1.2's layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing |
-| `make signoff` | both releases from a clean checkout, the project's checks and both `signoff` runs (about 2 hours) |
+| `make signoff` | both releases from a clean checkout, the project's checks and both `signoff` runs (1 h 55 min in run 47) |
 
 `build/` holds every result and is never committed.
