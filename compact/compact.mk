@@ -120,16 +120,15 @@ $(COMPACT)/global_route.odb: $(COMPACT)/global_route.key
 # detailed route, and the ECO on the extracted layout
 compact-route: $(COMPACT)/route.odb
 
-$(COMPACT)/route.key: $(COMPACT)/global_route.odb compact/route.tcl compact/trunk_guides.py compact/derive.tcl flow/route.tcl $(CORNERS) FORCE
+$(COMPACT)/route.key: $(COMPACT)/global_route.odb compact/route.tcl compact/clock_nets.tcl compact/trunk_guides.py compact/derive.tcl flow/route.tcl $(CORNERS) FORCE
 	$(call key)
 
 $(COMPACT)/route.odb: $(COMPACT)/route.key
-	python3 compact/trunk_guides.py $(COMPACT)/route.guide $(COMPACT)/trunk.guide
 	$(call compact_openroad,compact/route.tcl,route)
 
 compact-eco: $(COMPACT)/eco.odb
 
-$(COMPACT)/eco.key: $(COMPACT)/route.odb flow/extract.tcl compact/eco.tcl compact/trunk_guides.py compact/derive.tcl flow/eco.tcl \
+$(COMPACT)/eco.key: $(COMPACT)/route.odb flow/extract.tcl compact/eco.tcl compact/clock_nets.tcl compact/trunk_guides.py compact/derive.tcl flow/eco.tcl \
   $(CORNERS) $(SDC) FORCE
 	$(call key)
 

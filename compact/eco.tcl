@@ -1,4 +1,5 @@
 source compact/derive.tcl
+source compact/clock_nets.tcl
 
 # read data nets
 # kept from repair on the fresh global routes and freed for the antenna rounds, as at the global-route stage
@@ -16,6 +17,13 @@ source compact/derive.tcl
 # trunk guides
 # the ECO routes every net again, the trunk too, so its detailed route reads the trunk's guides held to the box
 # around their pins, as the route stage does
+
+# clock nets below the trunk
+# the ECO's fresh global route took 183 of 1,589 clock nets below the trunk out of the box around their pins (run
+# 61), among them the ring clock's balance chains at the band's east end, whose nets of 20 um came out at up to 59 fF
+# and 0.53 ns of slew at ss, which took the ring clock's insertion from 3.56 to 4.40 ns and its skew to 1.26 ns; so
+# they are held to that box as at the route stage, before the first detailed route and in each antenna round, whose
+# guides and list of clock nets (with the pins of new diodes) are written again
 run_derived flow/eco.tcl {
   {global_route -congestion_iterations 50 -congestion_report_file $out/eco_congestion.rpt -verbose}
   {global_route -congestion_iterations 50 -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose}
@@ -35,15 +43,20 @@ set_dont_touch $read_nets}
   {^  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break}
   {  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
   write_guides $out/eco.guide
-  read_guides $out/eco.guide}
+  write_clock_nets $block $out/eco_clock_nets.txt
+  puts [exec python3 compact/trunk_guides.py $out/eco.guide $out/eco_trunk.guide $out/eco_clock_nets.txt]
+  read_guides $out/eco_trunk.guide}
   {^    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break}
   {    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
     write_guides $out/eco.guide
-    read_guides $out/eco.guide}
+    write_clock_nets $block $out/eco_clock_nets.txt
+    puts [exec python3 compact/trunk_guides.py $out/eco.guide $out/eco_trunk.guide $out/eco_clock_nets.txt]
+    read_guides $out/eco_trunk.guide}
 
   {^detailed_route -output_drc $out/eco_drc.rpt -verbose 1}
   {write_guides $out/eco.guide
-puts [exec python3 compact/trunk_guides.py $out/eco.guide $out/eco_trunk.guide]
+puts "eco: [write_clock_nets $block $out/eco_clock_nets.txt] clock nets listed"
+puts [exec python3 compact/trunk_guides.py $out/eco.guide $out/eco_trunk.guide $out/eco_clock_nets.txt]
 read_guides $out/eco_trunk.guide
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1}
 }
