@@ -1051,6 +1051,32 @@ The GDS carries the pins on the pin purpose of their metal (met2 for the north
 edge, met3 for the west and east edges) with a label each, and ``flow/gds.py``
 fails if a port has no label.
 
+Release 2.0's views
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` (``eco/views.mk``) writes the same set for release 2.0
+into ``build/eco/views``, with release 1.2's view scripts run at
+``OUT=build/eco``: the GDS, netlist and SPEF files are copies of the metal-only
+change's own (``build/eco/layout``), and the abstract, the SDC of each mode
+and the timing model of each corner are written from its database, one mode
+or corner an OpenROAD session at 4 threads, the models from the SDC without
+the driving cell as above. ``build/eco/final.odb`` is only a link to the
+layout's database, which the step does not write, since releases 1.2 and 2.0
+rebuild byte for byte.
+
+Release 2.0's database, read back from its patched DEF, carries no
+dont_touch mark. The step therefore also writes a copy,
+``build/eco/final_marked.odb`` (``eco/mark_spares.tcl``), with the mark on
+every spare that release 2.0 leaves free and on their tie nets; the next
+metal-only change starts from that copy. In run 60 the copy held the mark on
+797 instances (670 gates, 41 tie cells, 86 diodes) and 41 nets; the four
+spares that release 2.0 uses stay unmarked. ``make eco-model-compare``, part
+of ``make checks``, times every port group on release 2.0's models and flat
+layout at ss and ff and fails beyond 20 ps, as ``make model-compare`` does for
+release 1.2: in run 60 the largest differences were -0.005 ns at ss and
++0.004 ns at ff. The views of both releases are compared in the run record
+``runs/eco_views.rst``.
+
 Sign-off
 --------
 
