@@ -246,10 +246,13 @@ Second review
        43.
      - ``ring_clk`` and its root stay over the east strip, and its reach
        shrinks to about 2.8 mm anyway.
-     - clock checks of release 3.0 in both modes (run 61): the ring's
+     - clock checks of release 3.0 in both modes: in run 61 the ring's
        latest sink at 4.395 ns and its worst tree pin at 0.532 ns at ss,
-       both behind the balance buffers at the east end of the band, so the
-       ring's reach from the east strip is not met; open in
+       both behind balance chains at the east end of the band that the ECO's
+       route had taken round busy gcells; in run 63, with the clock nets
+       held to the box around their pins, its worst tree pin at 0.200 ns and
+       its latest sink at 3.528 ns, a west-tap branch 2,130 um from the
+       root, 28 ps over 3.5 ns; the insertion is open in
        ``signoff/pending``
    * - DR-29
      - Release 1.2's trunk plans each stage at 0.11 pF with 0.18 fF/um, so
@@ -261,12 +264,12 @@ Second review
        is planned from its own extracted nets: 0.205 fF/um along the band,
        0.22 fF/um for the east runs beside the busy middle of the band, and
        0.21 fF/um for the feeds up and down the middle channel.
-     - clock-path slew check of release 3.0 (run 61): every ``clk`` pin at
-       0.216 ns or less at ss, 1 ps short of the 10 ps asked for; the
+     - clock-path slew check of release 3.0 at every corner and mode: the
        trunk's nets at 0.184 ns or less once their guides were held to the
        box around their pins (run 56), after a detour round the band's
-       middle took one to 0.251 ns (run 54); ``ring_clk`` over the limit
-       behind its balance buffers, open in ``signoff/pending``
+       middle took one to 0.251 ns (run 54); in run 63 every pin of both
+       trees at 0.200 ns or less at ss, 25 ps under the limit (run 61:
+       ``clk`` at 0.216 ns, ``ring_clk`` over behind its balance chains)
    * - DR-30
      - Turning release 1.2's numbers (utilization 45, root height 540, spare
        columns) into parameters edits frozen scripts, reruns every stage of

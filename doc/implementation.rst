@@ -824,8 +824,10 @@ rather than dropping the change, and each stage's key covers both scripts.
      - ``compact/global_route.tcl``
      - the read data nets kept from repair and freed for the antenna rounds
    * - ``route``
-     - ``compact/route.tcl``, ``compact/trunk_guides.py``
-     - the trunk's guides held to the box around its pins
+     - ``compact/route.tcl``, ``compact/clock_nets.tcl``,
+       ``compact/trunk_guides.py``
+     - the trunk's guides, and those of the clock nets below it that the
+       global router took out of it, held to the box around their pins
    * - ``eco``
      - ``compact/eco.tcl``
      - as at the global-route and route stages, and the changes of section
@@ -952,6 +954,19 @@ stage and the ECO therefore give the detailed router each trunk net's guide
 as the box around its pin gcells on met3 and met4
 (``compact/trunk_guides.py``), so that every run is laid straight.
 
+The same holds for the clock nets below the trunk. ``compact/clock_nets.tcl``
+lists the nets from both clock ports through buffers, inverters and clock
+gates down to the registers, without the port nets and the nets that reach a
+macro's clock pin, each with the global-routing gcell of every pin, since the
+router's guides mark a pin's gcell on li1 at only some pins. A listed net
+whose guide leaves the box around its pins gets its pin gcells on li1, met1
+and met2 and that box on met3 and met4. In run 61 the ECO's fresh global
+route had taken 183 of 1,589 such nets out of their box, among them the
+ring's balance chains at the east end of the band (a 20 um net at 59 fF and
+0.53 ns of slew at ss), and ``ring_clk`` came out at 4.395 ns of insertion and
+1.257 ns of skew; held to their boxes in run 63, it came out at 3.528 and
+0.394 ns, with both trees' clock-path slew at 0.200 ns at worst.
+
 ECO
 ~~~
 
@@ -975,23 +990,25 @@ with four changes, each from a run that stopped:
 * After each antenna round on the detailed routes the guides are written and
   read again, since the round's own global route marks them congested and the
   detailed router refuses such guides (DRT-0352, run 59).
-* The detailed route reads the trunk's guides held to the box around its pins,
-  as the route stage does.
+* The detailed route reads the trunk's guides, and those of the clock nets
+  below it that the global router took out of the box around their pins, held
+  to that box, as the route stage does, and so does each antenna round.
 
 Result
 ~~~~~~
 
-Run 61 is the best routed layout of release 3.0, and it is not signed off.
-The pixel clock closed: insertion 3.382 ns at ss with the derate (118 ps
-under 3.5 ns), skew 0.417 ns, and clock-path slew 0.216 ns at the worst pin.
-``ring_clk`` did not: its latest sink came at 4.395 ns and its worst tree pin
-at 0.532 ns, both behind the chains of clkbuf_2 balance buffers that the clock
-stage puts in front of the gates at the east end of the band, whose nets the
-ECO's route took round the busiest part of the band on met3 and met4. The
-guides held to the box around their pins cover only the trunk. Two ring
-shift-register paths miss hold at ff by up to 27 ps. Setup holds with +0.441
-ns at ss. The run records ``runs/compact_layout.rst`` give every run from the
-first floorplan on.
+Run 63 is the best routed layout of release 3.0, and it is not signed off.
+Setup (+0.507 ns at ss), hold (+0.053 ns at ff) and the clock-path slew of
+both trees (0.200 ns at worst, at ss) are met in both modes at every corner,
+and the pixel clock's insertion is 3.340 ns at ss with the derate (160 ps
+under 3.5 ns). ``ring_clk``'s insertion is 3.528 ns, 28 ps over: its latest
+sinks are the branches of the west taps, 2,130 um of band from its root at
+the east end, which carry no balance buffer and come out 0.3 to 0.35 ns later
+on the routed layout than at placement. One write-data pin of a stack-row
+macro sees 0.82 ns of slew at ss against 0.75 ns: the ECO's global route took
+its net round the macro through the farther channel on met1 and met2. The
+run records ``runs/compact_layout.rst`` and ``runs/compact_clock_nets.rst``
+give every run from the first floorplan on.
 
 Hand-off views
 --------------
@@ -1092,7 +1109,7 @@ items would stand in ``signoff/pending`` with their figures (none is open),
 and ``runs/signoff.csv`` holds the recorded figures of both configurations.
 ``make signoff`` also builds release 3.0 (``make compact``), runs its checks
 (``make compact-checks``) and ``signoff run signoff/sld_decoder_compact.toml``,
-which is open on run 61 (section *Compact derivative*).
+which is open on run 63 (section *Compact derivative*).
 On run 46's build the two sign-off runs took about 23 and 22 minutes beside
 other runs, most of it in DRC.
 

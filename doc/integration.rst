@@ -191,17 +191,18 @@ Release 3.0
 
 Release 3.0 is release 2.0's function laid out again in the top's smaller
 slot: a die of 2,515.05 by 1,257.53 um with the same ports, edges, layers,
-supplies, clocks, modes and port budgets. Its layout is that of run 61, which
+supplies, clocks, modes and port budgets. Its layout is that of run 63, which
 is not signed off (``signoff/pending``): ``ring_clk``'s insertion delay is
-4.395 ns at ss with the derate and its skew 1.257 ns, its clock-path slew
-reaches 0.532 ns at ss, and two ring shift-register paths miss hold by up
-to 27 ps at ff. A top that takes release 3.0 as it stands must expect the
-ring clock's latency and skew of these figures. ``make compact-views`` writes
+3.528 ns at ss with the derate (skew 0.394 ns), 28 ps over 3.5 ns, and one
+write-data pin of a stack-row macro sees 0.82 ns of slew at ss against
+0.75 ns. A top that takes release 3.0 as it stands must expect the ring
+clock's latency of that figure; its mean arrival at ss is 3.191 ns against
+3.108 ns in release 2.0 (sign-off's figures). ``make compact-views`` writes
 its views into ``build/compact/views`` with the same scripts and file names
-as release 1.2's, and its timing models came within -0.006 ns at ss and
-+0.004 ns at ff of its flat timing (``make compact-checks``, run 61).
+as release 1.2's, and its timing models came within -0.007 ns at ss and
++0.004 ns at ff of its flat timing (``make compact-checks``, run 63).
 
-.. list-table:: Pins of release 3.0 (run 61), centres in um from the lower left corner
+.. list-table:: Pins of release 3.0 (runs 61 and 63), centres in um from the lower left corner
    :header-rows: 1
    :widths: 30 10 60
 

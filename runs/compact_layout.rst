@@ -1,4 +1,4 @@
-Runs 49 to 56: release 3.0 in the compact outline
+Runs 49 to 61: release 3.0 in the compact outline
 =================================================
 
 Release 3.0 lays out release 2.0's netlist in a die of 2,515.05 by 1,257.53
@@ -216,3 +216,8 @@ What failed or went unchecked
   the routed layout in runs 55 to 61 (release 1.2: 3.324 and 3.528 ns).
 * The clock-path slew of ``clk`` is within the limit, with 9 ps to spare at
   ss against the 10 ps asked for.
+
+Runs 63 and 64, in ``runs/compact_clock_nets.rst``, hold the clock nets below
+the trunk to the box around their pins as well: hold and the clock-path slew
+of both trees are then met, and ``ring_clk``'s insertion and one macro pin's
+slew stay open.

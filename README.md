@@ -31,11 +31,12 @@ that the top now gives the block: a die of 2,515.05 by 1,257.53 um
 (3,162,690 um2, 25% less than release 1.2) at 60% starting utilization, with
 every port, clock, mode, budget and target unchanged. It is built by
 `compact/` and signed off by `signoff/sld_decoder_compact.toml`. Its best
-routed layout, run 61 of commit 9777feb, is **not signed off**: `ring_clk`
-misses its insertion delay, skew and clock-path slew, and two ring
-shift-register paths miss hold by up to 27 ps at ff (section *Release 3.0*).
-Releases 1.2 and 2.0 still rebuild byte for byte from the release 3.0 flow
-(run 48).
+routed layout, run 63 of commit 7f702c8, is **not signed off**: `ring_clk`'s
+insertion delay is 3.528 ns at ss with the derate, 28 ps over 3.5 ns, and
+one macro data pin's slew is 0.82 ns against 0.75 ns (section *Release
+3.0*). Setup, hold, skew and clock-path slew are met in both modes at every
+corner. Releases 1.2 and 2.0 still rebuild byte for byte from the release
+3.0 flow (runs 48 and 63).
 
 Both releases are signed off on run 46, built by that flow from run 42's
 global placement: `signoff run signoff/sld_decoder.toml` ended
@@ -50,7 +51,14 @@ from a fresh clone with an empty build folder and an empty HOME, as the Use
 table below gives it, took 1 h 55 min and ended with both configurations at
 `SIGNOFF PASS` (30 and 32 checks, the records included) and every project
 check passing; every database, netlist and DEF of both releases was byte for
-byte run 46's.
+byte run 46's. Run 63, `make -j2 signoff` of commit 7f702c8 (the flow of all
+three releases) from a fresh clone with an empty build folder and an empty
+HOME, took 2 h 02 min: releases 1.2 and 2.0 ended `SIGNOFF PASS` (29 and 31
+checks; the lock check had no lock beside the clone), their databases, DEF,
+netlists, GDS, SPEF and views equal to run 46's and run 60's (dates masked),
+and release 3.0 ended `SIGNOFF FAIL` on a stale row of its open-items list
+and open on one pin's slew, with `make compact-checks` failing on `ring_clk`'s
+insertion (`runs/compact_clock_nets.rst`).
 
 Release 1.1 met the clock-path slew limit by 3 ps, and the respin with spares
 first lost it (0.232 ns, run 43): signal wires of the ECO's fresh routes ran
@@ -158,63 +166,70 @@ sign-off run.
 
 ## Release 3.0
 
-Figures come from run 61: its sign-off run, `make compact-checks` on its
-layout and the flow's own final reports. `signoff run
-signoff/sld_decoder_compact.toml` ends `SIGNOFF OPEN` with 28 checks passed
-and slack and electrical open, and the figures are recorded in
-`runs/signoff.csv`. Timing, power and drop figures rest
-on the macros' typical-only views and are estimates.
+Figures come from run 63 (`make -j2 signoff` of commit 7f702c8 in a fresh
+clone): its sign-off run of release 3.0, `make compact-checks` on its layout
+and the flow's own final reports. With the open-items list of commit d1e9d43,
+`signoff run signoff/sld_decoder_compact.toml --record` on run 63's build
+ends `SIGNOFF OPEN`, electrical open, and the figures are recorded in
+`runs/signoff.csv`. Timing, power and drop figures rest on the macros'
+typical-only views and are estimates.
 
-| Target | Specification's figure | Release 3.0, run 61 | Met |
+| Target | Specification's figure | Release 3.0, run 63 | Met |
 |---|---|---|---|
 | Outline | at most 3,175,000 um2 (2:1 at 60%) | 2,515.05 x 1,257.53 um, 3,162,690 um2, 60.13% starting utilization | yes |
-| Setup, func, ss / tt / ff | no negative slack | +0.441 / +3.981 / +4.520 ns, TNS 0 | yes |
-| Hold, func, ss / tt / ff | no negative slack | +0.109 / -0.001 / -0.027 ns (`u_ring.shift_register[229]` to `[230]`, 2 endpoints at ff) | no |
-| Scan shift at 50 ns, ss setup / ff hold | no negative slack | +8.914 ns / -0.027 ns (the same ring paths) | no |
-| `clk` insertion at ss with the derate, skew | at most 3.5 ns with more than 74 ps to spare, 0.6 ns | 3.382 ns (118 ps to spare), skew 0.417 ns | yes |
-| `ring_clk` insertion at ss with the derate, skew | at most 3.5 ns with more than 74 ps to spare, 0.6 ns | 4.395 ns, skew 1.257 ns | no |
-| Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns, 10 ps to spare | `clk` 0.216 ns at ss (9 ps to spare); `ring_clk` 0.532 ns at ss, 8 pins over in each mode, 6 at tt | no |
-| Signal slew at the macros' pins (sign-off) | at most 0.75 ns | 0.7529 ns at one `din0` pin at ss | no |
+| Setup, func, ss / tt / ff | no negative slack | +0.507 / +3.966 / +4.510 ns, TNS 0 | yes |
+| Hold, func, ss / tt / ff | no negative slack | +0.321 / +0.139 / +0.053 ns | yes |
+| Scan shift at 50 ns, ss setup / ff hold | no negative slack | +8.888 ns / +0.053 ns | yes |
+| `clk` insertion at ss with the derate, skew | at most 3.5 ns with more than 74 ps to spare, 0.6 ns | 3.340 ns (160 ps to spare), skew 0.375 ns | yes |
+| `ring_clk` insertion at ss with the derate, skew | at most 3.5 ns with more than 74 ps to spare, 0.6 ns | 3.528 ns (28 ps over), skew 0.394 ns | no (insertion) |
+| Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns, 10 ps to spare | `clk` and `ring_clk` 0.200 ns at ss (25 ps to spare), 0.126 ns at tt, 0.092 ns at ff | yes |
+| Register clock-pin slew at tt (sign-off) | at most 150 ps | 116 ps | yes |
+| Signal slew at the macros' pins (sign-off) | at most 0.75 ns | 0.82 ns at `din0[14]` of `u_window.u_stack_row.u_pair0_lane1.u_macro` at ss | no |
 | Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | yes |
 | Power, workload | | 119.7 mW, of which clock 14.9 mW | |
 | DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, no antenna violation | yes |
-| Timing model against flat timing, ss and ff | within 20 ps (project's check) | -0.006 ns at ss, +0.004 ns at ff | yes |
-| Scan shift through every chain, reset state | pass (project's checks) | pass on run 61's netlist | yes |
+| Timing model against flat timing, ss and ff | within 20 ps (project's check) | -0.007 ns at ss, +0.004 ns at ff | yes |
+| Scan shift through every chain, reset state | pass (project's checks) | pass on run 63's netlist | yes |
 | Function, coverage, mutants, latency, throughput | as release 2.0 | sign-off's bench, coverage and mutants pass on release 2.0's RTL | yes |
 
 ### Release 3.0 against release 2.0
 
-Release 2.0's figures are run 46's, release 3.0's run 61's.
+Release 2.0's figures are run 46's, release 3.0's run 63's; slacks are
+sign-off's.
 
 | Figure | 2.0 | 3.0 |
 |---|---|---|
 | Die (um) | 2,897.9 x 1,448.95 | 2,515.05 x 1,257.53 |
 | Core (um) | 2,857.5 x 1,428.0 | 2,474.8 x 1,234.9 |
 | Centre band, side strips (um) | 506.4, 379 | 313.2, 188 |
-| Starting / final utilization | 45.04% / 50.13% | 60.13% / 66.73% |
-| Wire length | 2,040,880 um | 2,132,913 um |
-| WNS func, ss / tt / ff (ns) | +0.620 / +3.944 / +4.499 | +0.441 / +3.981 / +4.520 |
-| TNS, every mode and corner | 0 | 0 setup; hold -0.047 ns at ff |
-| Hold func, ss / tt / ff (ns) | +0.256 / +0.133 / +0.055 | +0.109 / -0.001 / -0.027 |
-| WNS shift, ss (ns); hold shift, ff (ns) | +7.428; +0.055 | +8.914; -0.027 |
-| `clk` insertion and skew at ss with the derate (ns) | 3.387, 0.357 | 3.382, 0.417 |
-| `clk` worst clock-path slew at ss (ns) | 0.223 | 0.216 |
-| `ring_clk` insertion and skew at ss with the derate (ns) | 3.426, 0.308 | 4.395, 1.257 |
-| `ring_clk` worst clock-path slew at ss (ns) | 0.210 | 0.532 |
+| Starting / final utilization | 45.04% / 50.13% | 60.13% / 66.68% |
+| Placed cells | 46,757 | 47,525 |
+| Wire length | 2,040,880 um | 2,123,863 um |
+| WNS func, ss / tt / ff (ns) | +0.620 / +3.944 / +4.499 | +0.507 / +3.966 / +4.510 |
+| TNS, every mode and corner | 0 | 0 |
+| Hold func, ss / tt / ff (ns) | +0.256 / +0.133 / +0.055 | +0.321 / +0.139 / +0.053 |
+| WNS shift, ss / tt / ff (ns) | +7.428 / +9.716 / +10.713 | +8.888 / +10.410 / +11.061 |
+| Hold shift, ss / tt / ff (ns) | +0.343 / +0.134 / +0.055 | +0.321 / +0.139 / +0.053 |
+| `clk` insertion and skew at ss with the derate (ns) | 3.387 (113 ps to spare), 0.357 | 3.340 (160 ps to spare), 0.375 |
+| `clk` worst clock-path slew at ss (ns) | 0.223 (2 ps to spare) | 0.200 (25 ps to spare) |
+| `ring_clk` insertion and skew at ss with the derate (ns) | 3.426 (74 ps to spare), 0.308 | 3.528 (28 ps over), 0.394 |
+| `ring_clk` worst clock-path slew at ss (ns) | 0.210 (15 ps to spare) | 0.200 (25 ps to spare) |
 | Power, workload | 118.4 mW | 119.7 mW |
 | Static IR drop | 0.045% | 0.045% |
 | Spares | 41 clusters, 672 gates, 88 diodes | 37 clusters, 608 gates, 80 diodes |
 | Decap | about 6.5 nF | about 2.9 nF |
 
-The pixel clock met its insertion target and the clock-path limit in the
-smaller outline once the trunk's band runs were laid straight, 1 ps short of
-the 10 ps of slew margin asked for (`runs/compact_layout.rst`). The ring clock did not:
-its pin stands at the east end of the north edge, its farthest gates lie
-2,130 um of band away, and on run 61's layout the balance buffers in front of
-its gates at the east end, routed on met3 and met4 through the busiest part
-of the band, reach 0.53 ns of slew at ss and put its latest sink at 4.395 ns.
-The hold misses are two pairs of neighbouring ring shift-register flops on
-branches 0.27 ns apart.
+Both clocks meet the clock-path limit with 25 ps to spare once every clock
+net below the trunk that the global router took out of the box around its
+pins is held to that box, as the trunk is (run 63, `runs/compact_clock_nets.rst`);
+in run 61 the ECO's route had taken the ring's balance chains round the busy
+east end of the band, to 4.395 ns of insertion and 0.532 ns of slew. The ring
+clock still misses its insertion by 28 ps: its pin stands at the east end of
+the north edge, its west taps lie 2,130 um of band away, and their branches,
+with no balance buffer above them, come out 0.3 to 0.35 ns later on the
+routed layout than at placement. The macro pin's slew is a write-data net
+that the ECO's global route takes round its macro through the farther channel
+on met1 and met2 (0.224 pF).
 
 ## Releases
 
@@ -224,8 +239,11 @@ branches 0.27 ns apart.
 | 2.0 | the saturated depth is not usable; metal only on 1.2 | `make eco-source eco-synth eco-layout eco-views` into `build/eco` (from 1.2's final layout) | `signoff run signoff/sld_decoder_eco.toml` |
 | 3.0 | release 2.0's function in the compact outline; not signed off | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
 
-`make signoff` builds both from a clean checkout, runs the project's checks
-(and the scan shift on release 2.0's netlist) and both sign-off runs. The
+`make -j2 signoff` builds the three from a clean checkout, release 1.2's
+flow and release 3.0's side by side at 8 threads each, runs the project's
+checks on each (and the scan shift on release 2.0's netlist) and the three
+sign-off runs one after the other: 2 h 02 min in run 63. `make
+compact-signoff` builds and signs off release 3.0 alone. The
 spare list is `build/sld_decoder/spares.csv` (instance, cell, location,
 cluster, use) and its picture `runs/spares.png`. Release 2.0's layout,
 netlist and GDS are `build/eco/layout/final.odb`, `final.v` and `final.gds`,
@@ -260,23 +278,23 @@ from that copy.
 
 Release 3.0 is open on these, each in `signoff/pending` with its figure:
 
-- `ring_clk` on run 61: insertion 4.395 ns and skew 1.257 ns at ss with the
-  derate (3.5 and 0.6 ns asked for), clock-path slew up to 0.532 ns at ss (8
-  pins over 0.225 ns in each mode, 6 at tt). The latest sinks hang on chains
-  of clkbuf_2 balance buffers at the east end of the band, whose nets the
-  ECO's route laid round the busiest part of the band. Three attempts went at
-  the trunk's loads (runs 50, 54, 56), none yet at these chains.
-- Hold at tt and ff on two neighbouring ring shift-register flops whose
-  branches arrive 0.27 ns apart: -0.001 ns at tt, -0.027 ns at ff.
-- Slew at one macro data pin, `din0[28]` of a fixed-row macro: 0.7529 ns at
-  ss against 0.75 ns.
-- `clk`'s clock-path slew has 9 ps to spare at its worst pin against the
-  10 ps asked for.
-- No clean `make signoff` of the three releases from a fresh clone has been
-  run, so its time is not known. Releases 1.2 and 2.0 were rebuilt byte for
-  byte from the release 3.0 set-up (run 48), and both signed off again on
-  databases equal to those (run 60). Release 3.0's flow ran once whole into a
-  scratch folder (run 61).
+- `ring_clk`'s insertion delay on run 63: 3.528 ns at ss with the derate,
+  28 ps over 3.5 ns and 102 ps over the 3.426 ns that the margin asks for
+  (skew 0.394 ns, met). Its latest sinks are the west taps' branches, with no
+  balance buffer above them, 2,130 um of band from the ring's root at the east
+  end of the north edge. Four attempts went at it: the trunk's loads (runs 50,
+  54 and 56) and the routes of the clock nets below the trunk (run 63). A
+  trunk plan with fewer stages to the west taps was not tried.
+- Signal slew at one macro data pin on run 63, `din0[14]` of a stack-row
+  macro: 0.82 ns at ss against 0.75 ns, on a write-data net that the ECO's
+  global route lays round its macro on met1 and met2. One attempt, routing
+  the slowest nets again on met3 and met4 after the ECO, stopped in the
+  detailed router (run 64).
+- Release 3.0's `signoff run --release` has not been run, since items are
+  open.
+- The clean `make -j2 signoff` of run 63 was of commit 7f702c8, which has the
+  flow of all three releases; the commits after it change the open-items
+  list, the records and the documents only.
 
 The items below stand outside what the sign-off command and the project's
 checks fail on, and are listed so that integration sees them:
@@ -339,7 +357,7 @@ checks fail on, and are listed so that integration sees them:
 | `tb/` | the self-checking testbench (eleven runs) |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and the SDC by mode |
 | `eco/` | release 2.0: the patches to the RTL, model and bench, the layout change's scripts, and the make fragments |
-| `compact/` | release 3.0: its make fragment and the scripts of the stages whose numbers differ, each of which runs release 1.2's script with named texts replaced, and the trunk's route guides |
+| `compact/` | release 3.0: its make fragment and the scripts of the stages whose numbers differ, each of which runs release 1.2's script with named texts replaced, and the route guides of the trunk and of the clock nets below it |
 | `scripts/` | the project's own checks (scan shift, reset state, clock insertion and skew, clock slew, outline) |
 | `signoff/` | the sign-off configurations of the three releases, the specification's limits of both outlines and the open items (`pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and report excerpts |
@@ -363,10 +381,10 @@ GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 | `make final views spares` | clock trees, routing, GDS, the hand-off views, the spare list and picture (release 1.2) |
 | `make eco-source eco-synth eco-layout eco-views` | release 2.0: the patched copy, its synthesis, the metal-only change of release 1.2's final layout, and its views |
 | `make checks` | the project's own checks on release 1.2's layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing; and the timing model against flat timing of release 2.0 |
-| `make compact` | release 3.0: synthesis netlist of release 2.0, compact floorplan, placement, tree, routing, ECO, final layout, views and spare list into `build/compact` (about 65 minutes on 8 threads in run 61) |
+| `make compact` | release 3.0: synthesis netlist of release 2.0, compact floorplan, placement, tree, routing, ECO, final layout, views and spare list into `build/compact` (about 64 minutes on 8 threads in run 63, beside release 1.2's flow) |
 | `make compact-report` | release 3.0 at placement: size, timing, placement picture, a global route before any tree and its hottest gcells |
 | `make compact-checks` | the project's own checks on release 3.0's layout, with the 60% outline target |
 | `make compact-signoff` | release 3.0 alone: its flow, its checks and its `signoff` run |
-| `make signoff` | the three releases from a clean checkout, the project's checks and the three `signoff` runs; not timed for three releases (run 47 took 1 h 55 min for the first two) |
+| `make -j2 signoff` | the three releases from a clean checkout, the project's checks and the three `signoff` runs (2 h 02 min in run 63, from a fresh clone with an empty HOME; plain `make signoff` runs the two flows one after the other) |
 
 `build/` holds every result and is never committed.
