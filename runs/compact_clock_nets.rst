@@ -1,4 +1,4 @@
-Runs 63 and 64: release 3.0 with its clock nets held to their pins' box
+Runs 63 to 65: release 3.0 with its clock nets held to their pins' box
 =======================================================================
 
 Run 61 left ``ring_clk`` at 4.395 ns of insertion and 1.257 ns of skew at ss
@@ -171,6 +171,21 @@ No change of it was kept. Routing the few nets in a session in which every
 other net is held as fixed metal, as release 2.0's change does
 (``eco/held_route.tcl``), was not tried.
 
+Run 65: a second repair pass on the ECO's global routes (not kept)
+------------------------------------------------------------------
+
+The ECO repairs slew on the global routes once, before its last incremental
+global route, and ``net14789``'s driver is a buffer of that repair, so its
+long route came after it. Run 65 ran the ECO of run 63's route stage again in
+a scratch build folder at 8 threads with a second ``repair_design
+-slew_margin 30 -cap_margin 20`` on the new global routes, legalized and
+routed incrementally before the detailed route. That pass found 110 slew
+violations on the estimates, resized 90 cells and put 5 buffers on 20 nets.
+The ECO routed clean and ended with no antenna violation, but on the
+extracted final layout ``din0[14]`` still read 0.816 ns at ss and
+``din0[19]`` rose from 0.664 to 0.723 ns, and a net of 20 diodes and loads,
+``net13715``, reached 0.84 ns at its diodes. The change was not kept.
+
 What is open
 ------------
 
@@ -183,9 +198,11 @@ What is open
   target, neither tried.
 * The signal slew at one macro data pin, 0.82 ns against 0.75 ns (run 63), on
   a write-data net that the ECO's global route lays round its macro through
-  the farther channel on met1 and met2. One attempt (run 64) did not
-  complete. A repair pass on the ECO's global routes after its last
-  incremental route, or such nets given the upper layers before the ECO's
-  global route, were not tried.
+  the farther channel on met1 and met2. Two attempts failed: routing the
+  slowest nets again after the ECO (run 64, the router stopped) and a second
+  repair pass on the ECO's global routes (run 65, 0.816 ns). Routing the few
+  nets again with every other net held as fixed metal, as release 2.0's
+  change does, or giving such nets the upper layers before the ECO's global
+  route, were not tried.
 * Release 3.0 is not signed off, and ``signoff run --release`` was not run on
   it, since items are open.

@@ -217,7 +217,7 @@ What failed or went unchecked
 * The clock-path slew of ``clk`` is within the limit, with 9 ps to spare at
   ss against the 10 ps asked for.
 
-Runs 63 and 64, in ``runs/compact_clock_nets.rst``, hold the clock nets below
+Runs 63 to 65, in ``runs/compact_clock_nets.rst``, hold the clock nets below
 the trunk to the box around their pins as well: hold and the clock-path slew
 of both trees are then met, and ``ring_clk``'s insertion and one macro pin's
 slew stay open.

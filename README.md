@@ -160,9 +160,9 @@ and 50,317 at 4, so the block is built at degree 2, the smallest that the
 requirements accept, and the count cannot come nearer without cutting
 function (`doc/specification.rst`, section *Size*).
 
-CI (`.ci/run` with an empty HOME on a clean clone of commit 0b30dfc, which
-also takes release 3.0 through global placement) took 455 s, beside a
-sign-off run.
+CI (`.ci/run` with an empty HOME on a clean clone of commit 0db9077, which
+also takes release 3.0 through global placement) took 447 s, beside a flow
+run.
 
 ## Release 3.0
 
@@ -171,7 +171,8 @@ clone): its sign-off run of release 3.0, `make compact-checks` on its layout
 and the flow's own final reports. With the open-items list of commit d1e9d43,
 `signoff run signoff/sld_decoder_compact.toml --record` on run 63's build
 ends `SIGNOFF OPEN`, electrical open, and the figures are recorded in
-`runs/signoff.csv`. Timing, power and drop figures rest on the macros'
+`runs/signoff.csv`; at commit 0db9077 the same run without `--record` ends
+`SIGNOFF OPEN` with 29 checks passed, the record included. Timing, power and drop figures rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification's figure | Release 3.0, run 63 | Met |
@@ -287,9 +288,10 @@ Release 3.0 is open on these, each in `signoff/pending` with its figure:
   trunk plan with fewer stages to the west taps was not tried.
 - Signal slew at one macro data pin on run 63, `din0[14]` of a stack-row
   macro: 0.82 ns at ss against 0.75 ns, on a write-data net that the ECO's
-  global route lays round its macro on met1 and met2. One attempt, routing
-  the slowest nets again on met3 and met4 after the ECO, stopped in the
-  detailed router (run 64).
+  global route lays round its macro on met1 and met2. Two attempts failed:
+  routing the slowest nets again on met3 and met4 after the ECO stopped in
+  the detailed router (run 64), and a second repair pass on the ECO's global
+  routes left the pin at 0.816 ns (run 65).
 - Release 3.0's `signoff run --release` has not been run, since items are
   open.
 - The clean `make -j2 signoff` of run 63 was of commit 7f702c8, which has the
