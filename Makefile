@@ -43,9 +43,9 @@ define openroad
 endef
 
 # final database, netlist and GDS of the layout in $(1), its parasitics, its timing at each mode and corner, and its
-# pictures, each session run by $(2)
+# pictures, each session run by $(2); the final database is written by $(3), flow/final.tcl unless given
 define final_steps
-	OUT=$(1) $(2) flow/final.tcl > $(1)/final.log 2>&1 || (tail -30 $(1)/final.log; exit 1)
+	OUT=$(1) $(2) $(or $(3),flow/final.tcl) > $(1)/final.log 2>&1 || (tail -30 $(1)/final.log; exit 1)
 	$${PYTHON_EXE:-python3} flow/gds.py $(1)/final.def $(1)/final.gds > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
 	@tail -1 $(1)/gds.log
 	OUT=$(1) EXTRACT_ODB=$(1)/final.odb EXTRACT_PREFIX=$(1)/final $(2) flow/extract.tcl > $(1)/extract_final.log 2>&1 \

@@ -7,7 +7,7 @@ COMPACT_OPENROAD := openroad -exit -no_init -threads $(COMPACT_THREADS)
 COMPACT_CHECKS := CHECK_OUT=$(COMPACT) CHECK_WORK=build/checks/compact CHECK_UTILIZATION=60
 
 .PHONY: compact compact-synth compact-floorplan compact-global compact-place compact-report compact-clock compact-repair
-.PHONY: compact-global-route compact-route compact-eco compact-final compact-views compact-spares compact-check
+.PHONY: compact-global-route compact-route compact-eco compact-slew compact-final compact-views compact-spares compact-check
 .PHONY: compact-checks compact-signoff
 
 compact: compact-final compact-views compact-spares
@@ -136,15 +136,40 @@ $(COMPACT)/eco.odb: $(COMPACT)/eco.key
 	EXTRACT_ODB=$(COMPACT)/route.odb EXTRACT_PREFIX=$(COMPACT)/route $(call compact_openroad,flow/extract.tcl,extract_route)
 	$(call compact_openroad,compact/eco.tcl,eco)
 
+# the slowest signal nets routed again on the routed database, on met2 and met3, with every other net held as fixed
+# metal in release 2.0's held route; with none over the thresholds the ECO's database goes on as it is
+compact-slew: $(COMPACT)/slew/slew.odb
+
+$(COMPACT)/slew.key: $(COMPACT)/eco.odb compact/slew_nets.tcl compact/held_route.tcl compact/slew_db.tcl compact/derive.tcl \
+  eco/held_route.tcl eco/splice.py flow/extract.tcl $(CORNERS) $(LIBS) $(SDC) FORCE
+	$(call key)
+
+$(COMPACT)/slew/slew.odb: $(COMPACT)/slew.key
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	EXTRACT_ODB=$(COMPACT)/eco.odb EXTRACT_PREFIX=$(COMPACT)/eco $(call compact_openroad,flow/extract.tcl,extract_eco)
+	SLEW_DB=$(COMPACT)/eco.odb SLEW_SPEF=$(COMPACT)/eco_ss_100C_1v60.spef OUT=$(@D) $(COMPACT_OPENROAD) compact/slew_nets.tcl \
+	  > $(@D)/slew_nets.log 2>&1 || (tail -30 $(@D)/slew_nets.log; exit 1)
+	@grep "^slew_nets:" $(@D)/slew_nets.log
+	if [ -s $(@D)/changed_nets.txt ]; then \
+	  OUT=$(@D) $(COMPACT_OPENROAD) compact/held_route.tcl > $(@D)/held_route.log 2>&1 || (tail -30 $(@D)/held_route.log; exit 1); \
+	  grep "^held_route:" $(@D)/held_route.log; \
+	  python3 eco/splice.py $(@D)/patched.def $(@D)/routed.def $(@D)/changed_nets.txt $(@D)/spliced.def || exit 1; \
+	  OUT=$(@D) $(COMPACT_OPENROAD) compact/slew_db.tcl > $(@D)/slew_db.log 2>&1 || (tail -30 $(@D)/slew_db.log; exit 1); \
+	  grep "^slew_db:" $(@D)/slew_db.log; \
+	else \
+	  cp $(COMPACT)/eco.odb $@; \
+	fi
+
 # final database, netlist, GDS, parasitics, timing at each corner and the pictures
 compact-final: $(COMPACT)/final.gds
 
-$(COMPACT)/final.key: $(COMPACT)/eco.odb flow/final.tcl flow/gds.py flow/layout.py flow/drawing.py flow/extract.tcl flow/final_report.tcl \
-  scripts/clock_map.tcl scripts/clock_map.py $(LIBS) $(SDC) FORCE
+$(COMPACT)/final.key: $(COMPACT)/slew/slew.odb compact/final.tcl compact/derive.tcl flow/final.tcl flow/gds.py flow/layout.py \
+  flow/drawing.py flow/extract.tcl flow/final_report.tcl scripts/clock_map.tcl scripts/clock_map.py $(LIBS) $(SDC) FORCE
 	$(call key)
 
 $(COMPACT)/final.gds: $(COMPACT)/final.key
-	$(call final_steps,$(COMPACT),$(COMPACT_OPENROAD))
+	$(call final_steps,$(COMPACT),$(COMPACT_OPENROAD),compact/final.tcl)
 
 # spare list and picture
 compact-spares: $(COMPACT)/spares.txt
