@@ -832,6 +832,14 @@ rather than dropping the change, and each stage's key covers both scripts.
      - ``compact/eco.tcl``
      - as at the global-route and route stages, and the changes of section
        *ECO* below
+   * - ``slew`` (release 3.0 only)
+     - ``compact/slew_nets.tcl``, ``compact/held_route.tcl``,
+       ``compact/slew_db.tcl``
+     - the slowest signal nets routed again after the ECO, in release 2.0's
+       held route (section *Slew stage* below)
+   * - ``final``
+     - ``compact/final.tcl``
+     - reads the slew stage's database
    * - every other stage
      - release 1.2's script
      - none
@@ -994,21 +1002,51 @@ with four changes, each from a run that stopped:
   below it that the global router took out of the box around their pins, held
   to that box, as the route stage does, and so does each antenna round.
 
+Slew stage
+~~~~~~~~~~
+
+The ECO's fresh global route takes a few write-data nets from the band round
+their macro to the ``din0`` pins on the row's outer edge through the farther
+channel, on met1 and met2; in run 63 one of them, 0.224 pF where its pins lie
+500 um apart, gave its pin 0.82 ns of slew at ss against the specification's
+0.75 ns. The driver is a buf_16 already, and the slew is the wire's
+resistance. The slew stage (``make compact-slew``) takes the ECO's database,
+extracted in a session of its own, and lists every signal net whose pin at a
+macro sees more than 0.62 ns at ss, or at a cell more than 0.70 ns
+(``compact/slew_nets.tcl``). Those nets lose their wires, and the layout goes
+out as DEF to release 2.0's held route (``eco/held_route.tcl``, run through
+``compact/held_route.tcl``), in which every other net is turned into fixed
+special wiring and only the listed nets are routed, here with met1 and met4
+held to 5% of their tracks so that the nets take met2 up and down and met3
+across. ``eco/splice.py`` copies their new wiring into the DEF, and
+``compact/slew_db.tcl`` reads it back and puts back the database's dont_touch
+marks, which DEF does not carry (994 in run 66), before the final stage.
+
+The detailed router run on the whole routed database did not get through such
+a change: it stopped on a pin without an access point on an untouched net
+(DRT-1231) and, with that net routed again as well, climbed to 5,800
+violations (run 64); a second repair pass on the ECO's global routes left the
+pin at 0.816 ns (run 65). With every layer open alike in the held route, the
+router ran the channel stretch on met4, and that run into the macro's pin
+broke the antenna rule (run 66). On met2 and met3 the four nets of run 63
+routed in seconds without violation or antenna, and every macro pin then read
+0.618 ns or less at ss (run 66).
+
 Result
 ~~~~~~
 
-Run 63 is the best routed layout of release 3.0, and it is not signed off.
-Setup (+0.507 ns at ss), hold (+0.053 ns at ff) and the clock-path slew of
-both trees (0.200 ns at worst, at ss) are met in both modes at every corner,
-and the pixel clock's insertion is 3.340 ns at ss with the derate (160 ps
-under 3.5 ns). ``ring_clk``'s insertion is 3.528 ns, 28 ps over: its latest
-sinks are the branches of the west taps, 2,130 um of band from its root at
-the east end, which carry no balance buffer and come out 0.3 to 0.35 ns later
-on the routed layout than at placement. One write-data pin of a stack-row
-macro sees 0.82 ns of slew at ss against 0.75 ns: the ECO's global route took
-its net round the macro through the farther channel on met1 and met2. The
-run records ``runs/compact_layout.rst`` and ``runs/compact_clock_nets.rst``
-give every run from the first floorplan on.
+Run 67, a fresh build of commit be03f4f, is release 3.0's layout: run 63's
+with the slew stage. Its sign-off is given in the README and in
+``runs/compact_clock_nets.rst``. Setup (+0.507 ns at ss), hold (+0.053 ns at
+ff), the clock-path slew of both trees (0.200 ns at worst, at ss) and the
+macros' pin slew (0.618 ns at worst, at ss) are met in both modes at every
+corner, and the pixel clock's insertion is 3.340 ns at ss with the derate
+(160 ps under 3.5 ns). ``ring_clk``'s insertion is 3.528 ns, 28 ps over: its
+latest sinks are the branches of the west taps, 2,130 um of band from its
+root at the east end, which carry no balance buffer and come out 0.3 to 0.35
+ns later on the routed layout than at placement. The run records
+``runs/compact_layout.rst`` and ``runs/compact_clock_nets.rst`` give every
+run from the first floorplan on.
 
 Hand-off views
 --------------
@@ -1109,7 +1147,8 @@ items would stand in ``signoff/pending`` with their figures (none is open),
 and ``runs/signoff.csv`` holds the recorded figures of both configurations.
 ``make signoff`` also builds release 3.0 (``make compact``), runs its checks
 (``make compact-checks``) and ``signoff run signoff/sld_decoder_compact.toml``,
-which is open on run 63 (section *Compact derivative*).
+which run 67 signed off with ``ring_clk``'s insertion open (section
+*Compact derivative*).
 On run 46's build the two sign-off runs took about 23 and 22 minutes beside
 other runs, most of it in DRC.
 

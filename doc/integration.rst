@@ -12,7 +12,7 @@ clocked by the 80 MHz pixel clock ``clk`` and by the 20 MHz ring clock
 Two releases are handed over. Release 1.2 has the function and ports of
 release 1.1 and carries spare cells and decap, and release 2.0 changes 1.2
 in metal only (section *Releases*). Release 3.0, release 2.0's function in a
-smaller outline, is laid out but not signed off (section *Release 3.0*). Figures are those of release 1.2, from
+smaller outline, ends SIGNOFF PASS in run 67 with one target of the requirements missed (section *Release 3.0*). Figures are those of release 1.2, from
 the layout of run 46 and its views, unless another run or release is named.
 Every timing figure of ``clk`` involves the macros, whose timing view is
 typical only and carries a 10% derate, and is an estimate. Every power and
@@ -191,18 +191,18 @@ Release 3.0
 
 Release 3.0 is release 2.0's function laid out again in the top's smaller
 slot: a die of 2,515.05 by 1,257.53 um with the same ports, edges, layers,
-supplies, clocks, modes and port budgets. Its layout is that of run 63, which
-is not signed off (``signoff/pending``): ``ring_clk``'s insertion delay is
-3.528 ns at ss with the derate (skew 0.394 ns), 28 ps over 3.5 ns, and one
-write-data pin of a stack-row macro sees 0.82 ns of slew at ss against
-0.75 ns. A top that takes release 3.0 as it stands must expect the ring
-clock's latency of that figure; its mean arrival at ss is 3.191 ns against
-3.108 ns in release 2.0 (sign-off's figures). ``make compact-views`` writes
+supplies, clocks, modes and port budgets. Its layout is that of run 67; it
+misses one target, in ``signoff/pending``: ``ring_clk``'s insertion delay is
+3.528 ns at ss with the derate (skew 0.394 ns), 28 ps over 3.5 ns. A top that
+takes release 3.0 must expect the ring clock's latency of that figure; its
+mean arrival at ss is 3.191 ns against 3.108 ns in release 2.0 (sign-off's
+figures, run 63). ``make compact-views`` writes
 its views into ``build/compact/views`` with the same scripts and file names
 as release 1.2's, and its timing models came within -0.007 ns at ss and
-+0.004 ns at ff of its flat timing (``make compact-checks``, run 63).
++0.004 ns at ff of its flat timing (``make compact-checks``, runs 63 and
+67).
 
-.. list-table:: Pins of release 3.0 (runs 61 and 63), centres in um from the lower left corner
+.. list-table:: Pins of release 3.0 (runs 61 to 67), centres in um from the lower left corner
    :header-rows: 1
    :widths: 30 10 60
 

@@ -1,5 +1,5 @@
-Runs 63 to 65: release 3.0 with its clock nets held to their pins' box
-=======================================================================
+Runs 63 to 67: release 3.0's clock nets and the slew stage
+==========================================================
 
 Run 61 left ``ring_clk`` at 4.395 ns of insertion and 1.257 ns of skew at ss
 with the derate, and up to 0.532 ns of clock-path slew, behind the clkbuf_2
@@ -186,6 +186,69 @@ extracted final layout ``din0[14]`` still read 0.816 ns at ss and
 ``din0[19]`` rose from 0.664 to 0.723 ns, and a net of 20 diodes and loads,
 ``net13715``, reached 0.84 ns at its diodes. The change was not kept.
 
+Run 66: the slew stage, in release 2.0's held route
+---------------------------------------------------
+
+Run 66 took run 63's ECO database in a scratch build folder and routed the
+slowest signal nets again with every other net held as fixed metal, as
+release 2.0's change routes its nets (``eco/held_route.tcl``). The database
+was extracted in a session of its own; the four ``din0`` nets over 0.62 ns
+at ss (0.644 to 0.820 ns) lost their wires, the layout went out as DEF, the
+held route routed them, ``eco/splice.py`` copied their wiring back and the
+spliced DEF was read into a database with its 994 dont_touch marks put back.
+
+With every layer open alike, the router ran each net's channel stretch on
+met4, and the antenna check failed at all four macro pins (met4 side-area
+ratio 11,318 against 4,025.6 at ``din0[14]``); the held route's fallback, a
+free spare diode on a tie net that it routes anyway, had none to give. The
+nets are not clock nets to the held session's router (``Found 0 clock
+nets``), so a clock layer range does not apply there. With met1 and met4 held
+to 5% of their tracks, the nets took met2 up the channel and met3 across:
+
+.. code-block:: text
+
+   held_route: 43544 nets held with 702484 shapes, 4 nets to route
+   splice: net14622: 2 pins, 721.1 um (met1 66.7, met2 419.1, met3 232.7, met4 2.6), 16 vias
+   splice: net14789: 2 pins, 717.1 um (met1 96.6, met2 418.7, met3 197.6, met4 4.2), 6 vias
+   splice: net14815: 2 pins, 619.0 um (met1 36.1, met2 419.4, met3 156.8, met4 6.6), 10 vias
+   splice: net14822: 2 pins, 733.9 um (met2 414.0, met3 317.3, met4 2.7), 6 vias
+   slew_db: 4 nets routed again, 994 dont_touch marks put back
+
+The held route left no violation and no antenna, and took under two minutes
+with the extraction (``make compact-slew``). On the extracted result every
+macro pin read 0.618 ns or less at ss (``din0[7]`` of a stack-row macro), the
+four pins among the lower ones, and the flow's final reports gave the setup
+and hold slacks of run 63 to the ps, with no slew violation. The stage is
+``make compact-slew`` from commit dfec3b4 on.
+
+Run 67: release 3.0 from a fresh clone of be03f4f
+--------------------------------------------------
+
+Run 67 is ``make -j2 final views spares eco-synth eco-layout eco-views
+compact-signoff`` of commit be03f4f (the slew stage, and the open-items list
+without the pin slew) in a fresh clone with an empty build folder and an empty
+HOME, 5,776 s (1 h 36 min), beside a CI run for part of it. Every database,
+DEF, netlist, GDS and SPEF of releases 1.2 and 2.0 equals run 46's, release
+2.0's views and marked copy run 60's (dates masked), and release 3.0's
+databases up to the ECO equal run 63's and its slew and final databases run
+66's, byte for byte. The slew stage routed the same four nets again.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 89 s
+   PASS  slack        45 of 45 items passed, 91 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sld_decoder_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The record check compared the run with run 63's figures in
+``runs/signoff.csv`` (wire length 2,122,098 against 2,123,863 um, power
+119.696 against 119.708 mW). ``make compact-checks`` passed the scan shift,
+the reset state, the clock-path slew (0.200 ns at worst at ss), the outline
+and the timing models (-0.007 and +0.004 ns), and failed ``ring_clk``'s
+insertion, 3.528 ns, as in run 63; make therefore ended with an error. Sign-off's
+slacks were those of run 63 to the ps: setup +0.507 / +3.966 / +4.510 ns and
+hold +0.321 / +0.139 / +0.053 ns at ss, tt and ff.
+
 What is open
 ------------
 
@@ -196,13 +259,7 @@ What is open
   which the plan keeps there (DR-28), to the west taps; a shorter path there
   needs a trunk plan with fewer stages to those taps or a lower balance
   target, neither tried.
-* The signal slew at one macro data pin, 0.82 ns against 0.75 ns (run 63), on
-  a write-data net that the ECO's global route lays round its macro through
-  the farther channel on met1 and met2. Two attempts failed: routing the
-  slowest nets again after the ECO (run 64, the router stopped) and a second
-  repair pass on the ECO's global routes (run 65, 0.816 ns). Routing the few
-  nets again with every other net held as fixed metal, as release 2.0's
-  change does, or giving such nets the upper layers before the ECO's global
-  route, were not tried.
-* Release 3.0 is not signed off, and ``signoff run --release`` was not run on
-  it, since items are open.
+* The macros' pin slew, open after run 63 (0.82 ns), is met from run 66 on
+  by the slew stage, the third attempt after runs 64 and 65.
+* ``signoff run --release`` was not run on release 3.0, and
+  ``runs/signoff.csv`` holds run 63's figures, not run 67's.

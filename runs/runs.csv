@@ -64,3 +64,5 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 63,"make -j2 signoff of 7f702c8 in a fresh clone with an empty HOME (2 h 02 min): releases 1.2 and 2.0 SIGNOFF PASS (29 and 31 checks) and byte for byte run 46; release 3.0 with the clock nets below the trunk held to the box around their pins: hold and clock-path slew met (0.200 ns), ring_clk insertion 3.528 ns, one din0 pin at 0.82 ns; its sign-off FAIL on a stale open-items row",signoff,33304,47525,66.68,0.507,0.0,0.053,44,0,3056081,compact_clock_nets.rst
 64,"release 3.0: the four slowest din0 nets of run 63 routed again on met3 and met4 after the ECO, in a scratch build; the detailed router stopped (DRT-1010 with extraction in the session, DRT-1231 and 5,800 violations without); nothing kept",eco,33304,,,,,,,,3056081,compact_clock_nets.rst
 65,"release 3.0: run 63's ECO again with a second repair_design pass on its new global routes, in a scratch build; routed clean, but din0[14] still 0.816 ns at ss and another net's diodes at 0.84 ns; not kept",eco,33304,,,,,,,0,3056081,compact_clock_nets.rst
+66,release 3.0: the slew stage on run 63's ECO database in a scratch build: the four din0 nets over 0.62 ns routed again on met2 and met3 in release 2.0's held route (met3 and met4 broke the antenna rule first); every macro pin 0.618 ns or less at ss,slew,33304,47525,66.68,0.507,0.0,0.053,,0,3056081,compact_clock_nets.rst
+67,make -j2 final views spares eco-synth eco-layout eco-views compact-signoff of be03f4f in a fresh clone (1 h 36 min): releases 1.2 and 2.0 byte for byte run 46's; release 3.0 SIGNOFF PASS with 30 checks; make compact-checks fails on ring_clk insertion 3.528 ns only,signoff,33304,47525,66.68,0.507,0.0,0.053,44,0,3056081,compact_clock_nets.rst

@@ -30,13 +30,14 @@ into `eco/` as release 2.0's did.
 that the top now gives the block: a die of 2,515.05 by 1,257.53 um
 (3,162,690 um2, 25% less than release 1.2) at 60% starting utilization, with
 every port, clock, mode, budget and target unchanged. It is built by
-`compact/` and signed off by `signoff/sld_decoder_compact.toml`. Its best
-routed layout, run 63 of commit 7f702c8, is **not signed off**: `ring_clk`'s
-insertion delay is 3.528 ns at ss with the derate, 28 ps over 3.5 ns, and
-one macro data pin's slew is 0.82 ns against 0.75 ns (section *Release
-3.0*). Setup, hold, skew and clock-path slew are met in both modes at every
+`compact/` and signed off by `signoff/sld_decoder_compact.toml`. Its layout
+of run 67 (commit be03f4f, built from a fresh clone) ends `SIGNOFF PASS`,
+but it misses one target of the requirements that the project's own check
+judges: `ring_clk`'s insertion delay is 3.528 ns at ss with the derate, 28 ps
+over 3.5 ns (section *Release 3.0*, open in `signoff/pending`). Setup, hold,
+skew, clock-path slew and the macros' pin slew are met in both modes at every
 corner. Releases 1.2 and 2.0 still rebuild byte for byte from the release
-3.0 flow (runs 48 and 63).
+3.0 flow (runs 48, 63 and 67).
 
 Both releases are signed off on run 46, built by that flow from run 42's
 global placement: `signoff run signoff/sld_decoder.toml` ended
@@ -166,16 +167,18 @@ run.
 
 ## Release 3.0
 
-Figures come from run 63 (`make -j2 signoff` of commit 7f702c8 in a fresh
-clone): its sign-off run of release 3.0, `make compact-checks` on its layout
-and the flow's own final reports. With the open-items list of commit d1e9d43,
-`signoff run signoff/sld_decoder_compact.toml --record` on run 63's build
-ends `SIGNOFF OPEN`, electrical open, and the figures are recorded in
-`runs/signoff.csv`; at commit 0db9077 the same run without `--record` ends
-`SIGNOFF OPEN` with 29 checks passed, the record included. Timing, power and drop figures rest on the macros'
-typical-only views and are estimates.
+Figures come from run 67 (`make -j2 final views spares eco-synth eco-layout
+eco-views compact-signoff` of commit be03f4f in a fresh clone with an empty
+HOME, 1 h 36 min): its sign-off run of release 3.0, `signoff run
+signoff/sld_decoder_compact.toml`, which ended `SIGNOFF PASS` with 30 checks
+passed, the record included (against run 63's recorded figures); `make
+compact-checks` on its layout, which failed on `ring_clk`'s insertion only;
+and the flow's own final reports. Run 67's layout is run 63's with the slew stage after the ECO,
+which routed four write-data nets again (`runs/compact_clock_nets.rst`).
+Timing, power and drop figures rest on the macros' typical-only views and are
+estimates.
 
-| Target | Specification's figure | Release 3.0, run 63 | Met |
+| Target | Specification's figure | Release 3.0, run 67 | Met |
 |---|---|---|---|
 | Outline | at most 3,175,000 um2 (2:1 at 60%) | 2,515.05 x 1,257.53 um, 3,162,690 um2, 60.13% starting utilization | yes |
 | Setup, func, ss / tt / ff | no negative slack | +0.507 / +3.966 / +4.510 ns, TNS 0 | yes |
@@ -185,17 +188,17 @@ typical-only views and are estimates.
 | `ring_clk` insertion at ss with the derate, skew | at most 3.5 ns with more than 74 ps to spare, 0.6 ns | 3.528 ns (28 ps over), skew 0.394 ns | no (insertion) |
 | Clock-path slew, every tree pin, both modes, three corners | at most 0.225 ns, 10 ps to spare | `clk` and `ring_clk` 0.200 ns at ss (25 ps to spare), 0.126 ns at tt, 0.092 ns at ff | yes |
 | Register clock-pin slew at tt (sign-off) | at most 150 ps | 116 ps | yes |
-| Signal slew at the macros' pins (sign-off) | at most 0.75 ns | 0.82 ns at `din0[14]` of `u_window.u_stack_row.u_pair0_lane1.u_macro` at ss | no |
+| Signal slew at the macros' pins (sign-off) | at most 0.75 ns | met; 0.618 ns at worst at ss on the flow's extraction (`din0[7]` of a stack-row macro); 0.82 ns before the slew stage (run 63) | yes |
 | Static IR drop | at most 3% per rail | 0.045% (0.81 mV) | yes |
 | Power, workload | | 119.7 mW, of which clock 14.9 mW | |
 | DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, no antenna violation | yes |
 | Timing model against flat timing, ss and ff | within 20 ps (project's check) | -0.007 ns at ss, +0.004 ns at ff | yes |
-| Scan shift through every chain, reset state | pass (project's checks) | pass on run 63's netlist | yes |
+| Scan shift through every chain, reset state | pass (project's checks) | pass on run 67's netlist | yes |
 | Function, coverage, mutants, latency, throughput | as release 2.0 | sign-off's bench, coverage and mutants pass on release 2.0's RTL | yes |
 
 ### Release 3.0 against release 2.0
 
-Release 2.0's figures are run 46's, release 3.0's run 63's; slacks are
+Release 2.0's figures are run 46's, release 3.0's run 67's; slacks are
 sign-off's.
 
 | Figure | 2.0 | 3.0 |
@@ -205,7 +208,7 @@ sign-off's.
 | Centre band, side strips (um) | 506.4, 379 | 313.2, 188 |
 | Starting / final utilization | 45.04% / 50.13% | 60.13% / 66.68% |
 | Placed cells | 46,757 | 47,525 |
-| Wire length | 2,040,880 um | 2,123,863 um |
+| Wire length | 2,040,880 um | 2,122,098 um |
 | WNS func, ss / tt / ff (ns) | +0.620 / +3.944 / +4.499 | +0.507 / +3.966 / +4.510 |
 | TNS, every mode and corner | 0 | 0 |
 | Hold func, ss / tt / ff (ns) | +0.256 / +0.133 / +0.055 | +0.321 / +0.139 / +0.053 |
@@ -228,9 +231,11 @@ east end of the band, to 4.395 ns of insertion and 0.532 ns of slew. The ring
 clock still misses its insertion by 28 ps: its pin stands at the east end of
 the north edge, its west taps lie 2,130 um of band away, and their branches,
 with no balance buffer above them, come out 0.3 to 0.35 ns later on the
-routed layout than at placement. The macro pin's slew is a write-data net
-that the ECO's global route takes round its macro through the farther channel
-on met1 and met2 (0.224 pF).
+routed layout than at placement. The macros' pin slew was 0.82 ns at one
+`din0` pin in run 63, on a write-data net that the ECO's global route took
+round its macro through the farther channel on met1 and met2 (0.224 pF); the
+slew stage routes such nets again on met2 and met3 with every other net held,
+as release 2.0's change routes its nets.
 
 ## Releases
 
@@ -238,7 +243,7 @@ on met1 and met2 (0.224 pF).
 |---|---|---|---|
 | 1.2 | release 1.1's function, with spare cells, spare diodes and decap | `make final views spares` into `build/sld_decoder` | `signoff run signoff/sld_decoder.toml` |
 | 2.0 | the saturated depth is not usable; metal only on 1.2 | `make eco-source eco-synth eco-layout eco-views` into `build/eco` (from 1.2's final layout) | `signoff run signoff/sld_decoder_eco.toml` |
-| 3.0 | release 2.0's function in the compact outline; not signed off | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
+| 3.0 | release 2.0's function in the compact outline; SIGNOFF PASS (run 67), ring_clk's insertion 28 ps over the requirements' 3.5 ns | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
 
 `make -j2 signoff` builds the three from a clean checkout, release 1.2's
 flow and release 3.0's side by side at 8 threads each, runs the project's
@@ -277,26 +282,22 @@ from that copy.
 
 ## Open points and weaknesses
 
-Release 3.0 is open on these, each in `signoff/pending` with its figure:
+Release 3.0 is open on the first item below, which stands in
+`signoff/pending` with its figure:
 
-- `ring_clk`'s insertion delay on run 63: 3.528 ns at ss with the derate,
+- `ring_clk`'s insertion delay on runs 63 and 67: 3.528 ns at ss with the derate,
   28 ps over 3.5 ns and 102 ps over the 3.426 ns that the margin asks for
   (skew 0.394 ns, met). Its latest sinks are the west taps' branches, with no
   balance buffer above them, 2,130 um of band from the ring's root at the east
   end of the north edge. Four attempts went at it: the trunk's loads (runs 50,
   54 and 56) and the routes of the clock nets below the trunk (run 63). A
   trunk plan with fewer stages to the west taps was not tried.
-- Signal slew at one macro data pin on run 63, `din0[14]` of a stack-row
-  macro: 0.82 ns at ss against 0.75 ns, on a write-data net that the ECO's
-  global route lays round its macro on met1 and met2. Two attempts failed:
-  routing the slowest nets again on met3 and met4 after the ECO stopped in
-  the detailed router (run 64), and a second repair pass on the ECO's global
-  routes left the pin at 0.816 ns (run 65).
-- Release 3.0's `signoff run --release` has not been run, since items are
-  open.
-- The clean `make -j2 signoff` of run 63 was of commit 7f702c8, which has the
-  flow of all three releases; the commits after it change the open-items
-  list, the records and the documents only.
+- Release 3.0's `signoff run --release` has not been run.
+- The clean `make -j2 signoff` of all three releases (run 63) was of commit
+  7f702c8. The slew stage came after it (commit dfec3b4); run 67 built the
+  three releases again from a fresh clone of be03f4f and signed off release
+  3.0 there, and releases 1.2 and 2.0's sign-offs were not run again at that
+  commit (their databases equal run 46's, on which they pass).
 
 The items below stand outside what the sign-off command and the project's
 checks fail on, and are listed so that integration sees them:
@@ -383,7 +384,7 @@ GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 | `make final views spares` | clock trees, routing, GDS, the hand-off views, the spare list and picture (release 1.2) |
 | `make eco-source eco-synth eco-layout eco-views` | release 2.0: the patched copy, its synthesis, the metal-only change of release 1.2's final layout, and its views |
 | `make checks` | the project's own checks on release 1.2's layout: scan shift, reset state, clock insertion and skew, clock-path slew, outline, timing model against flat timing; and the timing model against flat timing of release 2.0 |
-| `make compact` | release 3.0: synthesis netlist of release 2.0, compact floorplan, placement, tree, routing, ECO, final layout, views and spare list into `build/compact` (about 64 minutes on 8 threads in run 63, beside release 1.2's flow) |
+| `make compact` | release 3.0: synthesis netlist of release 2.0, compact floorplan, placement, tree, routing, ECO, slew stage, final layout, views and spare list into `build/compact` (about 64 minutes on 8 threads in run 63, beside release 1.2's flow) |
 | `make compact-report` | release 3.0 at placement: size, timing, placement picture, a global route before any tree and its hottest gcells |
 | `make compact-checks` | the project's own checks on release 3.0's layout, with the 60% outline target |
 | `make compact-signoff` | release 3.0 alone: its flow, its checks and its `signoff` run |
