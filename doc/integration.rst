@@ -356,7 +356,8 @@ Both clock trees are built inside the block from its pins. ``clk`` reaches
 register clock pins. ``clk`` and ``ring_clk`` are asynchronous, and every
 crossing between them inside the block passes a two-stage synchronizer or is
 held stable while it is sampled. The top must not time paths between the two
-clocks.
+clocks. ``ring_clk`` must keep running in functional operation, since after
+``rst_n`` ``stk_ready`` waits for the ring to answer the reload.
 
 Insertion delay is the arrival at the latest sink from the block's clock pin,
 on the extracted wires, with the edge that a sky130_fd_sc_hd__buf_4 gives
@@ -602,9 +603,9 @@ bypass the synchronizers.
      - the pipeline, the input stage, the flush, the pending and active
        configuration and the pixel-side status; the output stream stops
        where it stands, so a ``dep_sof`` may lack its ``dep_eof``
-     - ``stk_ready`` rises three ``clk`` edges after the release, or later
-       once the last written configuration has been taken again; beats are
-       then accepted and discarded until one with ``stk_sof``
+     - ``stk_ready`` rises at the sixth ``clk`` edge after the release, or
+       later once the last written configuration has been taken again; beats
+       are then accepted and discarded until one with ``stk_sof``
    * - ``ring_rst_n``
      - 2 cycles of ``ring_clk`` (100 ns)
      - the shift register, the shadow's valid bit, the request and the
@@ -614,7 +615,8 @@ bypass the synchronizers.
 
 The specification puts no order on the releases, and either order works:
 a ``rst_n`` released while the ring is still in reset finds no valid shadow
-and raises ``stk_ready`` three edges later. After both, the decoder
+and raises ``stk_ready`` at the sixth ``clk`` edge after the release. After
+both, the decoder
 runs on the reset configuration, which is all zero, until a configuration is
 written. The interface specification (section *Where requests meet*) gives
 the outcome of each reset during a transfer.

@@ -170,6 +170,7 @@ Ports
      - chain outputs; 0 in the RTL, connected at scan insertion
 
 Every ``dep_`` output and ``stk_ready`` come straight from registers.
+``dep_sof``, ``dep_eol`` and ``dep_eof`` are 0 while ``dep_valid`` is 0.
 
 Stack format
 ------------
@@ -296,7 +297,8 @@ Configuration fields
      - 0
      - field f of coefficient k, k = 0 to D, signed, 22 fractional bits
 
-The fields f of each coefficient, in the notation of the specification, are
+Bit i of a field is shift-register bit offset + i. The fields f of each
+coefficient, in the notation of the specification, are
 0: v0 (value at column 0, row 0), 1: dc0 (first column difference), 2: dcc
 (second column difference), 3: dr0 (first row difference), 4: drr (second row
 difference), 5: dcr (mixed difference). The coefficient's value at column c
@@ -324,7 +326,9 @@ Status word
    * - 1
      - ``busy``
      - ring
-     - a transfer or a reload is outstanding; a write now is refused
+     - a transfer or a reload is outstanding, the reload from about two ring
+       cycles after ``rst_n`` falls until it ends after the release; a write
+       now is refused
    * - 2
      - ``refused``
      - ring
@@ -336,7 +340,8 @@ Status word
    * - 4
      - ``frame_open``
      - pixel
-     - a frame is open in the input stage
+     - a frame is open in the input stage, from its ``stk_sof`` beat until
+       its last beat, padding included, has entered S0
    * - 5
      - ``marker_error``
      - pixel
@@ -396,6 +401,8 @@ Where requests meet
    * - ``rst_n`` during a transfer
      - the pixel side forgets it; the ring's request still stands and the
        copy is taken again after the release
+   * - write while ``rst_n`` is low
+     - refused; the reload after the release brings the shadow as it stands
    * - ``rst_n`` with a valid shadow and no transfer
      - the pixel side asks the ring for a reload and takes the shadow again
        before ``stk_ready`` rises

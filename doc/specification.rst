@@ -168,7 +168,10 @@ the decoder every row is exactly 512 beats.
   other than 0 is accepted and held. ``stk_ready`` falls at the next edge,
   the open row is completed with padding beats, the open frame ends, and the
   held beat enters S0 at the edge after the last padding beat, where it
-  opens the new frame. ``stk_ready`` rises again at that edge.
+  opens the new frame. No beat enters S0 at the edge that accepts the held
+  beat, and the first padding beat enters at the next edge. ``stk_ready``
+  rises again at that edge, unless the held beat ends its row, in which case
+  it stays low until that row is completed.
 
 Each of these events is a marker error. It sets the sticky status bit and
 adds one to the saturating 8-bit error count:
@@ -213,7 +216,8 @@ For each lane, with the stack fields named in the interface specification
 I0 to I3, each 10 bits unsigned):
 
 * midpoint ``m = (W + B) >> 1``, a 10-bit value;
-* Gray bit k is 1 when ``Gk > m``; G0 gives the most significant Gray bit;
+* Gray bit 5 - k is 1 when ``Gk > m``, so G0 gives the most significant Gray
+  bit;
 * period ``p`` is the 6-bit binary value of the Gray code
   (``p[5] = g[5]``, ``p[i] = p[i+1] ^ g[i]``);
 * ``low_contrast`` is 1 when ``W < B + Tc``, computed without overflow, with
@@ -332,7 +336,9 @@ The last row of a frame has no row below and no later input beat to carry
 it, so the flush sequencer issues its 512 output beats at one a cycle. Let E
 be the edge after the frame's last beat, real or padding, enters S0. This is
 the earliest edge at which the next frame's first beat can enter S0, and it
-is that beat's edge when a ``stk_sof`` ended the frame. Flush beat j takes the
+is that beat's edge when a ``stk_sof`` ended the frame. After a ``stk_eof``
+in the discarded tail of a cut row, E is the edge after the one that accepts
+that beat. Flush beat j takes the
 S7 read slot at edge E + 7 + j and reaches S9 at edge E + 9 + j, as a beat of
 the next row accepted at E + j would. It reads word j of both buffers and has
 no row below. Its window is built as for any other beat of that output row.
@@ -500,7 +506,9 @@ end. Each status bit from the pixel side crosses through its own two-stage
 synchronizer. The marker-error count crosses as a registered 8-bit Gray code
 that changes by one step at a time and saturates at 255, and it is decoded
 after the ring-side synchronizers, so a capture reads a value that the count
-held in the last few ring cycles and never a mixture of two. A capture reads
+held in the last few ring cycles and never a mixture of two. ``rst_n``
+clears the count at once, so a capture in the three ring cycles after
+``rst_n`` falls can read any count. A capture reads
 ring-side bits as they stand after every earlier command.
 
 Resets
@@ -515,15 +523,15 @@ assertion, so the length covers only the release of the synchronizer.
 ``rst_n`` alone clears the pipeline's valid bits, the input stage, the flush
 sequencer, the pixel side of the handshake, the pending and active
 configuration and the pixel-side status. The output stream ends where it
-stands, and a ``dep_sof`` may then have no ``dep_eof``. At the release the
-pixel side raises a reload level, which crosses to the ring through a
-two-stage synchronizer. If the shadow is valid, the ring raises the request
-without a new write and refuses writes until the transfer completes. The
-pixel side keeps ``stk_ready`` low until its synchronizers have settled
-(three edges after the release) and then until the copy has been taken or
-the synchronized valid bit is low, so the first frame after the reset starts
-with the last written configuration. It lowers the reload level at the same
-edge. After that it discards beats until a ``stk_sof``. The reload copy sets
+stands, and a ``dep_sof`` may then have no ``dep_eof``. The pixel side
+holds a reload level high from the assertion of ``rst_n`` until, after the
+release, the copy has been taken or the synchronized valid bit is low. The
+level crosses to the ring through a two-stage synchronizer. While the ring
+sees it, ``busy`` reads 1 and writes are refused, and if the shadow is valid
+the ring raises the request without a new write. ``stk_ready`` rises at the
+sixth ``clk`` edge after the release, or later once the last written
+configuration has been taken again, so the first frame after the reset
+starts with the last written configuration. After that it discards beats until a ``stk_sof``. The reload copy sets
 ``pending_full`` like any other. A reset that comes while the ring's request
 for a write is still high can leave that request to be taken a second time
 after the reload. Both copies are of the same shadow, because writes are
@@ -541,7 +549,9 @@ one at the first edge of ``ring_clk`` after it is released.
 Clocks, clock gates and scan
 ----------------------------
 
-``clk`` is 12.5 ns and ``ring_clk`` 50 ns, asynchronous to each other. The
+``clk`` is 12.5 ns and ``ring_clk`` 50 ns, asynchronous to each other.
+``ring_clk`` must keep running in functional operation, since after ``rst_n``
+``stk_ready`` waits for the ring to answer the reload. The
 only crossings are the request, acknowledge and reload levels, the shadow
 data (held stable while the request is high) and the status bits. Each
 crossing is bounded in the constraints by one pixel period with

@@ -52,7 +52,7 @@ reason = "request and shadow valid are levels of the four-phase transfer, each s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.acknowledge*", "u_config.reload*", "u_config.pixel_status*", "u_config.error_count_gray*"]
-reason = "acknowledge and reload are levels of the transfer, the status bits cross one synchronizer each, and the error count crosses as a Gray code that moves one step at a time"
+reason = "acknowledge and reload are levels of the transfer, the status bits cross one synchronizer each, and the error count crosses as a Gray code that moves one step at a time; rst_n clears the count at once, so a capture in the three ring cycles after rst_n falls can read any count"
 
 [[crossing]]
 scheme = "qualified"
