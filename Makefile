@@ -24,12 +24,14 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: check early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views spares eco-synth eco-layout eco-views compact
+all: final views spares eco-synth eco-layout eco-views compact ring-synth ring-layout ring-views ring-compact ring-compact-views \
+  ring-compact-spares
 
 -include flow/checks.mk
 include eco/source.mk eco/layout.mk
 include eco/views.mk
 include compact/compact.mk
+include eco/ring/ring.mk
 
 # a stage reruns when the content of its inputs changes, not their dates: its key file is rewritten only when the hash moves
 define key
@@ -264,8 +266,8 @@ check: $(BUILD)/stitch.odb
 early: $(BUILD)/stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/stitch.odb --out build/signoff/$(TOP).early
 
-# continuous integration: bench, model tests, the bench of release 2.0 on the patched copy, the flow of releases 1.2
-# and 3.0 through global placement and stitching, and their checks
+# continuous integration: bench, model tests, the benches of releases 2.0 and 2.1 on their patched copies, the flow of
+# releases 1.2 and 3.0 through global placement and stitching, and their checks
 # every step runs even after a failure, so that one CI run reports them all
 ci:
 	@status=0; \
@@ -273,6 +275,8 @@ ci:
 	            "python3 -m pytest -q tests" \
 	            "$(MAKE) eco-source" \
 	            "signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/signoff/$(TOP)_eco.ci" \
+	            "$(MAKE) ring-source" \
+	            "signoff run signoff/$(TOP)_ring.toml --only design,bench --out build/signoff/$(TOP)_ring.ci" \
 	            "$(MAKE) stitch check early PLACE_TIMING_DRIVEN=0" \
 	            "$(MAKE) compact-check PLACE_TIMING_DRIVEN=0"; do \
 	  start=$$(date +%s); \
@@ -282,17 +286,21 @@ ci:
 	done; \
 	exit $$status
 
-# sign-off of the three releases: release 1.2 rebuilt with its views and spare list, release 2.0 made from it in metal
-# with views of its own, and release 3.0 laid out anew in the compact outline; the project's own checks on 1.2 and 3.0,
-# on 2.0's netlist the scan shift; every step runs even when one fails
-signoff: final views spares eco-synth eco-layout eco-views compact
+# sign-off of the five releases: release 1.2 rebuilt with its views and spare list, release 2.0 made from it in metal
+# with views of its own, release 3.0 laid out anew in the compact outline, and releases 2.1 and 3.1 made in metal from
+# 2.0 and 3.0; the project's own checks on each, on 2.0's and 2.1's netlists the scan shift; every step runs even when
+# one fails
+signoff: all
 	@status=0; \
 	$(if $(wildcard flow/checks.mk),$(MAKE) checks || status=1;) \
 	$(MAKE) -f flow/checks.mk scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v CHECK_WORK=build/checks/eco || status=1; \
 	$(MAKE) compact-checks || status=1; \
+	$(MAKE) ring-checks || status=1; \
 	signoff run signoff/$(TOP).toml -j 12 --out build/signoff/$(TOP) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j 12 --out build/signoff/$(TOP)_eco || status=1; \
 	signoff run signoff/$(TOP)_compact.toml -j 12 --out build/signoff/$(TOP)_compact || status=1; \
+	signoff run signoff/$(TOP)_ring.toml -j 12 --out build/signoff/$(TOP)_ring || status=1; \
+	signoff run signoff/$(TOP)_compact_ring.toml -j 12 --out build/signoff/$(TOP)_compact_ring || status=1; \
 	exit $$status
 
 clean:
