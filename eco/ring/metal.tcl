@@ -47,14 +47,14 @@ proc source_net {net} {
   return $net
 }
 
-# nets of a buffer tree, from its source net down
-proc tree_nets {net} {
-  set nets [list $net]
+# nets of a buffer tree, from its source net down, each with its number of buffers from the source
+proc tree_nets {net {depth 0}} {
+  set nets [list $net $depth]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      lappend nets {*}[tree_nets [[$inst findITerm X] getNet]]
+      lappend nets {*}[tree_nets [[$inst findITerm X] getNet] [expr {$depth + 1}]]
     }
   }
   return $nets
@@ -72,6 +72,33 @@ proc free_spare {inst} {
     }
   }
   return 1
+}
+
+# the change is made again only up to met3, so a net that it routes again must have no wire above
+proc routed_above_met3 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set item [$shape cget -shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$item getVia] getTopLayer] : [$via getTopLayer]}]
+      } else {
+        set layer [$item getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer met3] getRoutingLevel]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc nearest {insts point} {
@@ -104,7 +131,8 @@ if {$request eq "NULL"} {
   error "metal: no request register in the base layout"
 }
 set reset_root [source_net [[$request findITerm RESET_B] getNet]]
-set reset_nets [tree_nets $reset_root]
+set reset_depths [tree_nets $reset_root]
+set reset_nets [dict keys $reset_depths]
 puts "metal: ring reset [$reset_root getName] from [[driver $reset_root] getName] ([master_of [driver $reset_root]]),\
   [llength $reset_nets] nets"
 foreach inst $synchronizers {
@@ -189,14 +217,23 @@ dict for {cluster candidate} [dict get $free inv] {
 if {$inverter eq {}} {
   error "metal: no cluster with a free spare inverter and OR gate"
 }
+# the blocking input must rise before the reset clears the request, so the inverter takes the shallowest net of the
+# reset tree that has a pin within a short branch of it and no wire above met3
 set reset_tap {}
-foreach net $reset_nets {
-  set gap [distance [location $inverter] [centroid [lmap iterm [$net getITerms] {$iterm getInst}]]]
-  if {$reset_tap eq {} || $gap < $closest} {
+dict for {net depth} $reset_depths {
+  set gap [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {distance [location $inverter] [location [$iterm getInst]]}]]
+  if {$gap > 120000 || [routed_above_met3 $net]} continue
+  if {$reset_tap eq {} || $depth < $tap_depth || ($depth == $tap_depth && $gap < $closest)} {
     set reset_tap $net
+    set tap_depth $depth
     set closest $gap
   }
 }
+if {$reset_tap eq {}} {
+  error "metal: no net of the ring reset tree within 120 um of [$inverter getName]"
+}
+puts [format "metal: reset tap %s, %d buffers below the reset's source, a pin %.1f um from %s" [$reset_tap getName] $tap_depth \
+  [expr {$closest / 1000.0}] [$inverter getName]]
 set spare_tie [[$inverter findITerm A] getNet]
 set reset_high [odb::dbNet_create $block eco_ring_reset]
 set command_reset [odb::dbNet_create $block eco_write_blocked]
@@ -255,6 +292,9 @@ foreach name $names {
   set net [$block findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   puts "metal: changed net $name, $pins pins"
+  if {[routed_above_met3 $net]} {
+    error "metal: $name has wires above met3, which the change does not make again"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -1,6 +1,8 @@
 source flow/corners.tcl
 read_db $out/final.odb
 set ::clock_tree_built 1
+# the reset ports reach the logic through the clear pins of the synchronizers, which OpenSTA leaves out by default
+set sta_preset_clear_arcs_enabled 1
 read_sdc flow/sdc/sld_decoder_func.sdc
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
   read_spef -corner $corner $out/final_$corner.spef
