@@ -7,7 +7,7 @@ source compact/derive.tcl
 # the ring's band runs ended at 0.198 ns at most and keep 0.205 fF/um, at which its farthest drops, 2,130 um from
 # its band buffer, need four express stages rather than the five of 0.21 fF/um (3.276 against 3.447 ns of insertion
 # at placement); the pixel clock's runs carried the most, beside the busy middle of the band, and are planned at
-# 0.23 fF/um, which still reaches its farthest drops, 1,120 um out, with two express stages
+# 0.22 fF/um, which still reaches its farthest drops, 1,120 um out, with two express stages
 # the band lies 629 um below the die top, so a root 450 um above it keeps the run from the pin as short as
 # release 1.2's
 

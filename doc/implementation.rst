@@ -785,6 +785,51 @@ settings, and a ``[frozen]`` table that holds the base layers, ports, pins,
 pin order, outline, clock tree, met4, via3, met5 and via4 of release 1.2,
 with goals of no cell added, removed, resized or moved.
 
+Ring reset change
+-----------------
+
+Releases 2.1 and 3.1 mend the control ring's reset handling in metal on the
+final layouts of releases 2.0 and 3.0, by the files in ``eco/ring``.
+``eco/ring/rtl.patch`` qualifies the ring's write with its synchronized
+reset and takes the ring reset off the ring-side synchronizers of the
+pixel-side levels, status and error count, and ``eco/ring/bench.patch`` adds
+the bench run ``ring_reset``. ``make ring-source`` applies them, with
+``eco/ring/design.patch``, to a copy of release 2.0's patched sources in
+``build/ring/source``, and ``make ring-synth`` synthesizes it for the
+equivalence checks. ``make ring-layout`` and ``make ring-compact`` run the
+same steps as release 2.0's change on each base, at 4 threads, into
+``build/ring/layout`` and ``build/ring/compact``: ``eco/ring/metal.tcl``,
+release 2.0's held route, splice, database, GDS and mask comparison, then
+extraction, the flow's final reports and ``eco/ring/timing.tcl``.
+
+Synthesis maps the write enable as a nor4 of the request, the synchronized
+acknowledge and reload levels and the inverted write command, and the nor4
+drives the 17 clock gates of the shadow, spread across the die on a buffer
+chain, and the request's next state. The change therefore works in front of
+the nor4: a spare or2_2 takes the inverted write command and, through a
+spare inv_2 of the same cluster, the inverted synchronized reset, and drives
+the nor4's command input. The 26 synchronizer registers keep their cells,
+and their reset pins move to the HI output of the nearest cluster's tie
+cell. ``eco/ring/metal.tcl`` finds the nor4 from the shadow's clock gates,
+takes the input that no register drives as the command, and stops on any
+other structure.
+
+With a transfer outstanding, the reset clears the request at the same
+time as it raises the blocking input, and the write enable stays low only if
+the blocking input rises first. The inverter therefore takes the shallowest
+net of the reset tree that has a pin within 120 um of it, leaving out nets
+with wires above met3, which the change does not make again.
+``eco/ring/race.tcl`` times the fall of ``ring_rst_n`` to both nor4 inputs
+with the synchronizers' clear arcs enabled and the 5% derate. On run 72
+the blocking input rises 1.096 ns (release 2.1) and 1.215 ns (release 3.1)
+before the request falls at ss, and 0.360 and 0.399 ns at ff. A write with
+nothing outstanding reaches the clock gates through the enable's buffer
+chain, so it is refused only when ``ring_rst_n`` falls 8.302 ns (2.1) or
+9.420 ns (3.1) or more before the edge at ss. Closer to the edge the shadow
+can take a partly cleared copy, which no transfer carries, because the
+reset has cleared its valid bit and the request. ``runs/ring_reset.rst``
+gives the runs.
+
 Compact derivative
 ------------------
 

@@ -9,10 +9,13 @@ clocked by the 80 MHz pixel clock ``clk`` and by the 20 MHz ring clock
 ``ring_clk``, which are asynchronous to each other, and it is supplied by
 ``VDD`` and ``VSS`` on met5.
 
-Two releases are handed over. Release 1.2 has the function and ports of
+Five releases are handed over. Release 1.2 has the function and ports of
 release 1.1 and carries spare cells and decap, and release 2.0 changes 1.2
 in metal only (section *Releases*). Release 3.0, release 2.0's function in a
-smaller outline, ends SIGNOFF PASS in run 67 with one target of the requirements missed (section *Release 3.0*). Figures are those of release 1.2, from
+smaller outline, ends SIGNOFF PASS in run 67 with one target of the
+requirements missed (section *Release 3.0*). Releases 2.1 and 3.1 mend the
+control ring's reset handling of releases 2.0 and 3.0 in metal (section
+*Releases 2.1 and 3.1*) and replace them. Figures are those of release 1.2, from
 the layout of run 46 and its views, unless another run or release is named.
 Every timing figure of ``clk`` involves the macros, whose timing view is
 typical only and carries a 10% derate, and is an estimate. Every power and
@@ -24,8 +27,10 @@ Views
 ``make views`` writes the hand-off views of release 1.2 into
 ``build/sld_decoder/views`` from its final database, and ``make eco-views``
 writes those of release 2.0 into ``build/eco/views`` from its own final
-database with the same scripts and file names. ``make signoff`` builds both
-sets before it runs the sign-off. Each timing view is written by an OpenROAD
+database with the same scripts and file names. ``make ring-views`` and ``make
+ring-compact-views`` write those of releases 2.1 and 3.1 into
+``build/ring/layout/views`` and ``build/ring/compact/views`` in the same way.
+``make signoff`` builds every set before it runs the sign-off. Each timing view is written by an OpenROAD
 run of its own with one corner loaded, from the functional constraints with
 the built clock tree and without a driving cell on the inputs.
 
@@ -226,6 +231,49 @@ as release 1.2's, and its timing models came within -0.007 ns at ss and
    * - ``ring_*``, ``scan_in[7]``, ``scan_out[7]``
      - north
      - x = 2,327.37 to 2,474.57, met2, over the east strip
+
+
+Releases 2.1 and 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with the control ring's reset
+handling mended, each made in metal on its predecessor's final layout. The
+ring no longer takes a write while its synchronized reset is active, and the
+ring-side copies of the pixel-side status, error count and reload level are
+no longer cleared by ``ring_rst_n``, so the first command after its release
+reads them current (interface specification, sections *Resets* and *Status
+word*). Releases 1.2, 2.0 and 3.0 keep both faults. Ports, pins, outline,
+clock tree, base layers, via3, met4, via4 and met5 are those of the
+predecessor, and only li1, met1 to met3 and their contacts and vias differ.
+Each change uses one spare inv_2, one spare or2_2 and the HI output of one
+cluster's tie cell, of cluster ``spare14`` in release 2.1 and ``spare12`` in
+release 3.1, and routes nine nets again.
+
+``make ring-views`` and ``make ring-compact-views`` write their views
+(run 74). The abstracts are those of the predecessors byte for byte, and so
+are release 2.1's constraints; release 3.1's name another reference register
+for the ring's port delays. Of the 1,643 tables of each timing model, 11 to
+16 differ. The write command now passes the spare OR gate, so the setup arcs
+of ``ring_shift`` and ``ring_update`` grow by up to 0.954 ns at ss_100C_1v60
+(release 2.1) and 0.855 ns (release 3.1), 0.424 and 0.358 ns at
+tt_025C_1v80 and 0.252 and 0.207 ns at ff_n40C_1v95, against a ring input
+budget of 25 ns in a 50 ns period. Every other arc moves by less than 13 ps.
+Functional setup and hold in every corner are those of the predecessor to
+the picosecond in the flow's final reports (run 72). In shift
+the reset synchronizers are bypassed, and ``ring_rst_n`` reaches the shadow's
+clock gates through the change, so the worst shift setup slack at ss is that
+of the reset port under its 12.5 ns bound: +4.596 ns in release 2.1 and
++3.939 ns in release 3.1, against +7.428 and +8.888 ns before.
+
+When ``ring_rst_n`` falls during a transfer that the pixel side holds off,
+the change blocks the write enable 1.096 ns (release 2.1) and 1.215 ns
+(release 3.1) before the reset clears the request at ss_100C_1v60, and 0.360
+and 0.399 ns before at ff_n40C_1v95, so a write sampled at any edge during
+the reset leaves the shadow as it stands. A write with nothing outstanding is
+refused only when ``ring_rst_n`` falls 8.302 ns (2.1) or 9.420 ns (3.1) or
+more before the edge at ss. Closer to the edge the shadow can take a partly
+cleared copy, but its valid bit and the request are cleared, so neither a
+transfer nor a reload carries it and the next write replaces it.
 
 Pins
 ----

@@ -66,3 +66,8 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 65,"release 3.0: run 63's ECO again with a second repair_design pass on its new global routes, in a scratch build; routed clean, but din0[14] still 0.816 ns at ss and another net's diodes at 0.84 ns; not kept",eco,33304,,,,,,,0,3056081,compact_clock_nets.rst
 66,release 3.0: the slew stage on run 63's ECO database in a scratch build: the four din0 nets over 0.62 ns routed again on met2 and met3 in release 2.0's held route (met3 and met4 broke the antenna rule first); every macro pin 0.618 ns or less at ss,slew,33304,47525,66.68,0.507,0.0,0.053,,0,3056081,compact_clock_nets.rst
 67,make -j2 final views spares eco-synth eco-layout eco-views compact-signoff of be03f4f in a fresh clone (1 h 36 min): releases 1.2 and 2.0 byte for byte run 46's; release 3.0 SIGNOFF PASS with 30 checks; make compact-checks fails on ring_clk insertion 3.528 ns only,signoff,33304,47525,66.68,0.507,0.0,0.053,44,0,3056081,compact_clock_nets.rst
+68,"make -j2 final spares eco-synth eco-layout compact-final compact-spares of a2239ca on a new machine (1 h 41 min): releases 1.2, 2.0 and 3.0 rebuilt, their flow's final timing as runs 46 and 67",final,33304,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
+69,"releases 2.1 and 3.1: the ring reset change in metal on releases 2.0 and 3.0, inverter tap nearest by centroid; routed clean, masks li1 to met3 only; eco/ring/timing.tcl found no path from ring_rst_n (clear arcs left out by OpenSTA)",eco,33312,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
+70,"releases 2.1 and 3.1: timing with clear arcs; at the enable gate the blocking input rises 0.216 ns (2.1) and 0.048 ns (3.1) before the request falls at ff",eco,33312,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
+71,"releases 2.1 and 3.1: inverter on the shallowest reset-tree net within 120 um; release 3.1's tap had met4 wires, masks FAIL on via3 and met4",eco,33312,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
+72,"releases 2.1 and 3.1: taps with no wire above met3; masks li1 to met3 only; blocking input first by 1.096 / 0.360 ns (2.1) and 1.215 / 0.399 ns (3.1) at ss / ff; func timing as 2.0 and 3.0, shift ss +4.596 and +3.939 ns",eco,33312,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
