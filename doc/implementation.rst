@@ -1193,7 +1193,10 @@ and ``runs/signoff.csv`` holds the recorded figures of both configurations.
 ``make signoff`` also builds release 3.0 (``make compact``), runs its checks
 (``make compact-checks``) and ``signoff run signoff/sld_decoder_compact.toml``,
 which run 67 signed off with ``ring_clk``'s insertion open (section
-*Compact derivative*).
+*Compact derivative*), and releases 2.1 and 3.1 (``make ring-layout
+ring-compact`` and their views), runs ``make ring-checks`` and ``signoff run
+signoff/sld_decoder_ring.toml`` and ``signoff run
+signoff/sld_decoder_compact_ring.toml`` (section *Ring reset change*).
 On run 46's build the two sign-off runs took about 23 and 22 minutes beside
 other runs, most of it in DRC.
 

@@ -144,6 +144,20 @@ Runs
   The script now passes over such nets and stops on any changed net with a
   wire above met3.
 * Run 72 is the release layout of both.
+* Run 73 signed both off. The first runs passed 31 checks and failed the
+  record check, which had no row for the new configurations; the runs with
+  ``--record`` ended ``SIGNOFF PASS`` with 31 checks each, frozen,
+  equivalence with the resynthesized RTL and the three faults included.
+  ``signoff run signoff/sld_decoder_eco.toml --only slack`` on run 68's
+  release 2.0 gave the same functional slacks as release 2.1's.
+* Run 74 wrote the views of releases 2.0, 2.1, 3.0 and 3.1 and ran ``make
+  ring-checks``. The abstracts of 2.1 and 3.1 equal their predecessors',
+  11 to 16 of the 1,643 tables of each timing model differ (the setup arcs
+  of ``ring_shift`` and ``ring_update`` by up to 0.954 ns at ss, every other
+  arc by less than 13 ps), and the scan shift and the models against flat
+  timing (-0.005 and +0.004 ns on 2.1, -0.006 and +0.004 ns on 3.1) pass.
+  On release 3.1 the clock insertion check fails on ``ring_clk``, 3.528 ns,
+  as on release 3.0, since the tree is kept.
 
 .. list-table:: Timing of the flow's final reports, worst slack (ns)
    :header-rows: 1

@@ -35,6 +35,24 @@ sld_decoder_compact,setup_slack_ns,0.507108
 sld_decoder_compact,synth_cells,33304
 sld_decoder_compact,timed_endpoints,29465
 sld_decoder_compact,wire_length_um,2.12386e+06
+sld_decoder_compact_ring,bench_cycles,29601
+sld_decoder_compact_ring,bench_latency_cycles,530
+sld_decoder_compact_ring,bench_stall_cycles,0
+sld_decoder_compact_ring,bench_workload_end_ns,347319
+sld_decoder_compact_ring,bench_workload_start_ns,40131.2
+sld_decoder_compact_ring,cell_area_um2,489473
+sld_decoder_compact_ring,core_area_um2,3.05608e+06
+sld_decoder_compact_ring,die_area_um2,3.16274e+06
+sld_decoder_compact_ring,excepted_endpoints,6456
+sld_decoder_compact_ring,exceptions,10
+sld_decoder_compact_ring,hold_slack_ns,0.052764
+sld_decoder_compact_ring,max_delays_ns,12.5
+sld_decoder_compact_ring,period_ns,12.5
+sld_decoder_compact_ring,power_mw,119.696
+sld_decoder_compact_ring,setup_slack_ns,0.507108
+sld_decoder_compact_ring,synth_cells,33304
+sld_decoder_compact_ring,timed_endpoints,29416
+sld_decoder_compact_ring,wire_length_um,2.1224e+06
 sld_decoder_eco,bench_cycles,29601
 sld_decoder_eco,bench_latency_cycles,530
 sld_decoder_eco,bench_stall_cycles,0
@@ -53,3 +71,21 @@ sld_decoder_eco,setup_slack_ns,0.61986
 sld_decoder_eco,synth_cells,33304
 sld_decoder_eco,timed_endpoints,29600
 sld_decoder_eco,wire_length_um,2.04088e+06
+sld_decoder_ring,bench_cycles,29601
+sld_decoder_ring,bench_latency_cycles,530
+sld_decoder_ring,bench_stall_cycles,0
+sld_decoder_ring,bench_workload_end_ns,347319
+sld_decoder_ring,bench_workload_start_ns,40131.2
+sld_decoder_ring,cell_area_um2,479733
+sld_decoder_ring,core_area_um2,4.08054e+06
+sld_decoder_ring,die_area_um2,4.19891e+06
+sld_decoder_ring,excepted_endpoints,6758
+sld_decoder_ring,exceptions,10
+sld_decoder_ring,hold_slack_ns,0.055042
+sld_decoder_ring,max_delays_ns,12.5
+sld_decoder_ring,period_ns,12.5
+sld_decoder_ring,power_mw,118.389
+sld_decoder_ring,setup_slack_ns,0.61986
+sld_decoder_ring,synth_cells,33304
+sld_decoder_ring,timed_endpoints,29549
+sld_decoder_ring,wire_length_um,2.04147e+06

@@ -13,18 +13,28 @@ buffers, and `POLY_DEGREE` is 2.
 
 ![layout](runs/layout.png)
 
-This is **release 2.0** of the block, a change in metal only of **release
-1.2**. Release 1.2 is release 1.1's function and ports with 672 spare gates,
-88 spare diodes and 6.5 nF of decap added to the layout. Release 2.0 makes a pixel
-whose depth saturates not usable as well (flag bit 0 set, confidence 0;
-specification, section *Revision 2.0*). It is made from release 1.2's final
-layout by the patches and scripts in `eco/`, on two spare gates, with no
-cell added, removed, moved or resized and only seven masks made again (li1,
-mcon, met1, via, met2, via2, met3). Both releases are built by the files of
-commit 294eafd, whose flow of release 1.2 is that of commit 93bf8d9; later
-commits change records, documents and CI alone. From commit 294eafd on,
-release 1.2's RTL, tests and scripts are frozen, and any later change goes
-into `eco/` as release 2.0's did.
+The current releases are **2.1** and **3.1**. Release 2.1 is release 2.0
+with the control ring's reset handling mended: the ring takes no write while
+its synchronized reset is active, and the ring-side synchronizers of the
+pixel-side status, error count and reload level no longer take the ring
+reset, so the first command after `ring_rst_n` reads them current. Release
+3.1 is the same change on release 3.0, the compact layout. Both are made in
+metal on spare cells of their predecessor's final layout, with no cell
+added, removed, moved or resized and only li1 to met3 made again, by the
+patches and scripts in `eco/ring/` (section *Releases 2.1 and 3.1*,
+`runs/ring_reset.rst`). Releases 1.2, 2.0 and 3.0 keep both faults.
+
+Release 2.0 is a change in metal only of **release 1.2**. Release 1.2 is
+release 1.1's function and ports with 672 spare gates, 88 spare diodes and
+6.5 nF of decap added to the layout. Release 2.0 makes a pixel whose depth
+saturates not usable as well (flag bit 0 set, confidence 0; specification,
+section *Revision 2.0*). It is made from release 1.2's final layout by the
+patches and scripts in `eco/`, on two spare gates, with no cell added,
+removed, moved or resized and only seven masks made again (li1, mcon, met1,
+via, met2, via2, met3). Both releases are built by the files of commit
+294eafd, whose flow of release 1.2 is that of commit 93bf8d9. From commit
+294eafd on, release 1.2's RTL, tests and scripts are frozen, and any later
+change goes into `eco/` as release 2.0's did.
 
 **Release 3.0** lays release 2.0's function out again in the smaller slot
 that the top now gives the block: a die of 2,515.05 by 1,257.53 um
@@ -237,6 +247,44 @@ round its macro through the farther channel on met1 and met2 (0.224 pF); the
 slew stage routes such nets again on met2 and met3 with every other net held,
 as release 2.0's change routes its nets.
 
+## Releases 2.1 and 3.1
+
+Both are signed off on run 72's layouts, made from run 68's rebuild of
+releases 2.0 and 3.0 (`runs/ring_reset.rst`): `signoff run
+signoff/sld_decoder_ring.toml` (release 2.1) and `signoff run
+signoff/sld_decoder_compact_ring.toml` (release 3.1) each ended with 31
+checks passed, frozen, equivalence with the new netlist and the three faults
+included, and failed only on the record check, which had no row for them
+yet. Run 73 ran both again with `--record`: each ended `SIGNOFF PASS` with 31
+checks passed (the record check not applicable while recording), and
+`runs/signoff.csv` holds their figures. `make ring-checks` passes on release 2.1 (scan shift, timing models
+against flat timing within -0.005 and +0.004 ns) and fails on release 3.1
+only on `ring_clk`'s insertion, which is release 3.0's, since the clock tree
+is kept. Timing, power and drop figures rest on the macros' typical-only
+views and are estimates.
+
+Release 2.0's slacks are from `signoff run signoff/sld_decoder_eco.toml
+--only slack` on run 68's build, and release 3.0's from run 67; slacks are
+sign-off's.
+
+| Figure | 2.0 | 2.1 | 3.0 | 3.1 |
+|---|---|---|---|---|
+| WNS func, ss / tt / ff (ns) | +0.620 / +3.944 / +4.499 | +0.620 / +3.944 / +4.499 | +0.507 / +3.966 / +4.510 | +0.507 / +3.966 / +4.510 |
+| Hold func, ss / tt / ff (ns) | +0.343 / +0.134 / +0.055 | +0.343 / +0.134 / +0.055 | +0.321 / +0.139 / +0.053 | +0.321 / +0.139 / +0.053 |
+| WNS shift, ss / tt / ff (ns) | +7.428 / +9.716 / +10.713 | +4.596 / +8.321 / +9.857 | +8.888 / +10.410 / +11.061 | +3.939 / +7.969 / +9.596 |
+| `clk` / `ring_clk` insertion at ss with the derate (ns) | 3.387 / 3.426 (run 46) | tree kept (frozen check) | 3.340 / 3.528 | 3.340 / 3.528 (`make ring-checks`) |
+| Power, workload | 118.4 mW | 118.4 mW | 119.7 mW | 119.7 mW |
+| Static IR drop | 0.045% | 0.045% | 0.045% | 0.045% |
+| Spares used by the change | | `spare14_inv_1`, `spare14_or2_0`, `spare14_tie` (HI) | | `spare12_inv_1`, `spare12_or2_0`, `spare12_tie` (HI) |
+| Nets routed again | | 9 | | 9 |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| Masks made again | | li1, mcon, met1, via, met2, via2, met3 | | li1, mcon, met1, via, met2, via2, met3 |
+| Reset blocks the write before the request falls, ss / ff (ns) | | 1.096 / 0.360 | | 1.215 / 0.399 |
+
+The shift setup slack falls because the reset synchronizers are bypassed in
+scan mode, so the change puts `ring_rst_n` in front of the shadow's clock
+gates, under the reset ports' 12.5 ns bound.
+
 ## Releases
 
 | Release | What it is | Built by | Signed off by |
@@ -244,12 +292,16 @@ as release 2.0's change routes its nets.
 | 1.2 | release 1.1's function, with spare cells, spare diodes and decap | `make final views spares` into `build/sld_decoder` | `signoff run signoff/sld_decoder.toml` |
 | 2.0 | the saturated depth is not usable; metal only on 1.2 | `make eco-source eco-synth eco-layout eco-views` into `build/eco` (from 1.2's final layout) | `signoff run signoff/sld_decoder_eco.toml` |
 | 3.0 | release 2.0's function in the compact outline; SIGNOFF PASS (run 67), ring_clk's insertion 28 ps over the requirements' 3.5 ns | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
+| 2.1 | the ring's reset handling mended; metal only on 2.0 | `make ring-source ring-synth ring-layout ring-views` into `build/ring` (from 2.0's final layout) | `signoff run signoff/sld_decoder_ring.toml` |
+| 3.1 | the ring's reset handling mended; metal only on 3.0; ring_clk's insertion as 3.0's | `make ring-compact ring-compact-views ring-compact-spares` into `build/ring/compact` (from 3.0's final layout) | `make ring-checks` and `signoff run signoff/sld_decoder_compact_ring.toml` |
 
-`make -j2 signoff` builds the three from a clean checkout, release 1.2's
+`make -j2 signoff` builds the five from a clean checkout, release 1.2's
 flow and release 3.0's side by side at 8 threads each, runs the project's
-checks on each (and the scan shift on release 2.0's netlist) and the three
-sign-off runs one after the other: 2 h 02 min in run 63. `make
-compact-signoff` builds and signs off release 3.0 alone. The
+checks on each (the scan shift on release 2.0's and 2.1's netlists) and the
+five sign-off runs one after the other. For the three releases before the
+ring change it took 2 h 02 min (run 63); with the ring change it has not
+been run as a whole. `make compact-signoff` builds and signs off release 3.0
+alone. The
 spare list is `build/sld_decoder/spares.csv` (instance, cell, location,
 cluster, use) and its picture `runs/spares.png`. Release 2.0's layout,
 netlist and GDS are `build/eco/layout/final.odb`, `final.v` and `final.gds`,
@@ -260,8 +312,11 @@ by layer.
 
 `make views` writes release 1.2's views into `build/sld_decoder/views`, and
 `make eco-views` writes release 2.0's into `build/eco/views` from its own
-final database, with the same scripts and file names. Both are part of
-`make signoff`. The integration notes give how each view was made, what it
+final database, with the same scripts and file names. `make ring-views` and
+`make ring-compact-views` write those of releases 2.1 and 3.1 into
+`build/ring/layout/views` and `build/ring/compact/views`, and `make
+ring-views` also writes release 2.1's copy with the free spares marked,
+`build/ring/layout/final_marked.odb`. All are part of `make signoff`. The integration notes give how each view was made, what it
 leaves out, how the top uses it, and what differs between the releases.
 
 | View | File | Release 2.0 against release 1.2 (run 60) |
@@ -277,22 +332,30 @@ Release 2.0's final database, `build/eco/layout/final.odb`, is read back
 from its DEF and so carries no dont_touch mark, and it stays as run 46 wrote
 it. `make eco-views` also writes a copy of it, `build/eco/final_marked.odb`,
 with the 797 spares that release 2.0 leaves free and their 41 tie nets marked
-dont_touch, as in release 1.2's database. The next metal-only change starts
-from that copy.
+dont_touch, as in release 1.2's database, for a change made with tools that
+repair or resize. Release 2.1's change reads release 2.0's final DEF
+instead, as release 2.0's read 1.2's, since it edits named nets and routes
+them with every other net held.
 
 ## Open points and weaknesses
 
-Release 3.0 is open on the first item below, which stands in
+Releases 3.0 and 3.1 are open on the first item below, which stands in
 `signoff/pending` with its figure:
 
-- `ring_clk`'s insertion delay on runs 63 and 67: 3.528 ns at ss with the derate,
+- `ring_clk`'s insertion delay on runs 63 and 67, and on release 3.1, whose
+  clock tree is release 3.0's: 3.528 ns at ss with the derate,
   28 ps over 3.5 ns and 102 ps over the 3.426 ns that the margin asks for
   (skew 0.394 ns, met). Its latest sinks are the west taps' branches, with no
   balance buffer above them, 2,130 um of band from the ring's root at the east
   end of the north edge. Four attempts went at it: the trunk's loads (runs 50,
   54 and 56) and the routes of the clock nets below the trunk (run 63). A
   trunk plan with fewer stages to the west taps was not tried.
-- Release 3.0's `signoff run --release` has not been run.
+- `signoff run --release` has not been run on releases 2.1, 3.0 and 3.1.
+- The whole `make -j2 signoff` of the five releases has not been run. Run 68
+  rebuilt releases 1.2, 2.0 and 3.0 from commit a2239ca on a new machine,
+  and runs 72 and 73 made and signed off releases 2.1 and 3.1 on that build.
+  The comment on the pixel clock's planned band load in `compact/clock.tcl`
+  was corrected after run 68; no command changed.
 - The clean `make -j2 signoff` of all three releases (run 63) was of commit
   7f702c8. The slew stage came after it (commit dfec3b4); run 67 built the
   three releases again from a fresh clone of be03f4f and signed off release
@@ -301,6 +364,30 @@ Release 3.0 is open on the first item below, which stands in
 
 The items below stand outside what the sign-off command and the project's
 checks fail on, and are listed so that integration sees them:
+
+- Releases 1.2, 2.0 and 3.0 keep the two faults of the ring's reset handling
+  (`runs/ring_reset.rst`).
+- In releases 2.1 and 3.1 a write with no transfer outstanding is refused
+  only when `ring_rst_n` falls 8.302 ns (2.1) or 9.420 ns (3.1) or more
+  before the edge at ss, while the cleared shift register reaches the shadow
+  from 0.6 ns before it. In that window the shadow can take a partly cleared
+  copy. The reset has cleared the valid bit and the request, so no transfer
+  or reload carries it, but the shadow then holds a value that nobody wrote
+  until the next write.
+- With a transfer outstanding, the write enable is blocked 1.096 ns (2.1)
+  and 1.215 ns (3.1) before the request falls at ss, and 0.360 and 0.399 ns
+  at ff, with the 5% derate (`eco/ring/race.tcl`, run 72); tt was not timed.
+- The bench run `ring_reset` never sees the cancelled outcome (the next frame
+  on the old configuration), because the pixel side's request synchronizer
+  still shows the request when the take comes. It observes the write at the
+  reset's first edge, but not those at its other edges. Its error count of 5
+  crosses on the count's three low bits only, so a ring reset on the upper
+  five synchronizers alone would not be seen. The acknowledge synchronizer,
+  also taken off the ring reset, has no fault patch and no test that sees it.
+- In shift the reset synchronizers are bypassed, so `ring_rst_n` reaches the
+  shadow's clock gates through the change: the worst shift setup slack at ss
+  is now that path under the reset ports' 12.5 ns bound, +4.596 ns on
+  release 2.1 and +3.939 ns on release 3.1 (flow's final reports, run 72).
 
 - The clock-path limit is met with little margin: the worst pin, a register
   clock pin of the fix unit, reads 0.223 ns at ss against 0.225 ns, and the
@@ -357,20 +444,23 @@ checks fail on, and are listed so that integration sees them:
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `rtl/` | SystemVerilog, one module per file; `sld_decoder` is the top |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | the self-checking testbench (eleven runs) |
+| `tb/` | the self-checking testbench (eleven runs; release 2.1's patch adds a twelfth) |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and the SDC by mode |
 | `eco/` | release 2.0: the patches to the RTL, model and bench, the layout change's scripts, and the make fragments |
+| `eco/ring/` | releases 2.1 and 3.1: the patches to the RTL, bench and design file, the fault patches, the layout change's script, its timing and reset-race reports, and the make fragment |
 | `compact/` | release 3.0: its make fragment and the scripts of the stages whose numbers differ, each of which runs release 1.2's script with named texts replaced, and the route guides of the trunk and of the clock nets below it |
 | `scripts/` | the project's own checks (scan shift, reset state, clock insertion and skew, clock slew, outline) |
-| `signoff/` | the sign-off configurations of the three releases, the specification's limits of both outlines and the open items (`pending`) |
+| `signoff/` | the sign-off configurations of the five releases, the specification's limits of both outlines and the open items (`pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/sld_decoder.toml` (release 1.2),
-`signoff run signoff/sld_decoder_eco.toml` (release 2.0) and `signoff run
-signoff/sld_decoder_compact.toml` (release 3.0) signs a release off. It also needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
+`signoff run signoff/sld_decoder_eco.toml` (release 2.0), `signoff run
+signoff/sld_decoder_compact.toml` (release 3.0), `signoff run
+signoff/sld_decoder_ring.toml` (release 2.1) and `signoff run
+signoff/sld_decoder_compact_ring.toml` (release 3.1) signs a release off. It also needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, Magic and Netgen, Python 3 with pytest and numpy,
 GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 `$PDK_ROOT`.
@@ -379,7 +469,7 @@ GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 
 | Command | Work |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the model's tests, release 2.0's bench on the patched copy, the flow of releases 1.2 and 3.0 through global placement with their checks, and `signoff run --early` on both placed databases |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the model's tests, the benches of releases 2.0 and 2.1 on their patched copies, the flow of releases 1.2 and 3.0 through global placement with their checks, and `signoff run --early` on both placed databases |
 | `make place` | kit set-up, synthesis, floorplan, grid, scan flops, placement with the spare cells |
 | `make final views spares` | clock trees, routing, GDS, the hand-off views, the spare list and picture (release 1.2) |
 | `make eco-source eco-synth eco-layout eco-views` | release 2.0: the patched copy, its synthesis, the metal-only change of release 1.2's final layout, and its views |
@@ -388,6 +478,9 @@ GNU patch, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) in
 | `make compact-report` | release 3.0 at placement: size, timing, placement picture, a global route before any tree and its hottest gcells |
 | `make compact-checks` | the project's own checks on release 3.0's layout, with the 60% outline target |
 | `make compact-signoff` | release 3.0 alone: its flow, its checks and its `signoff` run |
-| `make -j2 signoff` | the three releases from a clean checkout, the project's checks and the three `signoff` runs (2 h 02 min in run 63, from a fresh clone with an empty HOME; plain `make signoff` runs the two flows one after the other) |
+| `make ring-source ring-synth ring-layout ring-views` | release 2.1: the patched copy, its synthesis, the metal-only change of release 2.0's final layout with its timing and reset-race reports, and its views (about 5 minutes at 4 threads for the layout change) |
+| `make ring-compact ring-compact-views ring-compact-spares` | release 3.1: the same change on release 3.0's final layout, its views and spare list |
+| `make ring-checks` | the project's own checks on releases 2.1 and 3.1: scan shift and timing model against flat timing on 2.1, and release 3.0's checks on 3.1 |
+| `make -j2 signoff` | the five releases from a clean checkout, the project's checks and the five `signoff` runs (plain `make signoff` runs the two flows one after the other) |
 
 `build/` holds every result and is never committed.
