@@ -158,6 +158,8 @@ Runs
   timing (-0.005 and +0.004 ns on 2.1, -0.006 and +0.004 ns on 3.1) pass.
   On release 3.1 the clock insertion check fails on ``ring_clk``, 3.528 ns,
   as on release 3.0, since the tree is kept.
+* Run 75 ran both configurations with ``--release``: ``SIGNOFF PASS`` with 32
+  checks each, the record check passing against run 73's figures.
 
 .. list-table:: Timing of the flow's final reports, worst slack (ns)
    :header-rows: 1

@@ -73,3 +73,4 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 72,"releases 2.1 and 3.1: taps with no wire above met3; masks li1 to met3 only; blocking input first by 1.096 / 0.360 ns (2.1) and 1.215 / 0.399 ns (3.1) at ss / ff; func timing as 2.0 and 3.0, shift ss +4.596 and +3.939 ns",eco,33312,47525,66.68,0.507,0.0,0.047,,0,3056081,ring_reset.rst
 73,"signoff run of signoff/sld_decoder_ring.toml and signoff/sld_decoder_compact_ring.toml on run 72: 31 checks passed and record failed with no row; again with --record: SIGNOFF PASS with 31 checks each",signoff,33304,47525,66.68,0.507,0.0,0.053,,0,3056081,ring_reset.rst
 74,"make ring-views ring-compact-views ring-compact-spares and ring-checks on run 72, eco-views and compact-views on run 68: abstracts equal to 2.0's and 3.0's, 11 to 16 of 1,643 model tables differ; scan shift and models against flat timing pass on 2.1; release 3.1 fails only ring_clk insertion 3.528 ns",views,33304,47525,66.68,0.507,0.0,0.053,,0,3056081,ring_reset.rst
+75,"signoff run --release of signoff/sld_decoder_ring.toml and signoff/sld_decoder_compact_ring.toml on run 72: SIGNOFF PASS with 32 checks each, the record included",signoff,33304,47525,66.68,0.507,0.0,0.053,,0,3056081,ring_reset.rst

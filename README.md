@@ -257,7 +257,8 @@ checks passed, frozen, equivalence with the new netlist and the three faults
 included, and failed only on the record check, which had no row for them
 yet. Run 73 ran both again with `--record`: each ended `SIGNOFF PASS` with 31
 checks passed (the record check not applicable while recording), and
-`runs/signoff.csv` holds their figures. `make ring-checks` passes on release 2.1 (scan shift, timing models
+`runs/signoff.csv` holds their figures. With `--release` both ended `SIGNOFF
+PASS` with 32 checks, the record included (run 75). `make ring-checks` passes on release 2.1 (scan shift, timing models
 against flat timing within -0.005 and +0.004 ns) and fails on release 3.1
 only on `ring_clk`'s insertion, which is release 3.0's, since the clock tree
 is kept. Timing, power and drop figures rest on the macros' typical-only
@@ -350,7 +351,10 @@ Releases 3.0 and 3.1 are open on the first item below, which stands in
   end of the north edge. Four attempts went at it: the trunk's loads (runs 50,
   54 and 56) and the routes of the clock nets below the trunk (run 63). A
   trunk plan with fewer stages to the west taps was not tried.
-- `signoff run --release` has not been run on releases 2.1, 3.0 and 3.1.
+- `signoff run --release` has not been run on release 3.0. On releases 2.1
+  and 3.1 it ended `SIGNOFF PASS` with 32 checks, the record included (run
+  75); release 3.1's open item above is the project's own check, which the
+  sign-off command does not judge.
 - The whole `make -j2 signoff` of the five releases has not been run. Run 68
   rebuilt releases 1.2, 2.0 and 3.0 from commit a2239ca on a new machine,
   and runs 72 and 73 made and signed off releases 2.1 and 3.1 on that build.
