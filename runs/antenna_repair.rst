@@ -153,10 +153,33 @@ Run 78: sign-off
    * - ``signoff/sld_decoder_eco.toml`` (release 2.0)
      - ``SIGNOFF PASS sld_decoder_eco: 31 passed; not applicable: rebuilt, levels, record``; frozen against release 1.2's new database and the fault included
    * - ``signoff/sld_decoder_ring.toml`` (release 2.1)
-     - not finished when this record was written: 13 checks had passed (frozen, equivalence, LVS, routing, slack among them) and none had failed. Two earlier starts of this run had failed on their own set-up: one began before the layout existed, the other found the first one's folder in use
+     - not finished in run 78; run again in run 79 (below)
    * - releases 3.0 and 3.1
      - not run: no layout from this flow
 
 Release 1.2's sign-off figures against run 46's: setup at ss +0.622 ns
 (+0.620), hold at ff +0.059 ns (+0.055), 47,792 placed cells (46,757),
 118.5 mW (118.4), IR drop 0.045% (0.045%).
+
+Run 79: release 2.1's sign-off, views and checks on run 77's layouts
+--------------------------------------------------------------------
+
+* ``signoff run signoff/sld_decoder_ring.toml -j 3 --record --out
+  build/signoff/sld_decoder_ring``: ``SIGNOFF PASS sld_decoder_ring: 31
+  passed; not applicable: rebuilt, levels, record``, in 3,026 s to the
+  mutants; antenna, DRC and LVS clean, frozen against release 2.0. Its
+  figures in ``runs/signoff.csv``: setup +0.622 ns, hold +0.059 ns, 118.5
+  mW, 33,304 synthesized cells; IR drop 0.04% on each rail.
+* ``make build/ring/layout/antenna_gds.txt``: 0 nets over a limit, as the
+  script had found in run 77.
+* ``make views eco-views ring-views``: the hand-off views of releases 1.2,
+  2.0 and 2.1, one mode or corner a session.
+* ``make checks`` on release 1.2 and the scan shift on release 2.0's netlist
+  (``make -f flow/checks.mk scan-shift SCAN_NETLIST=build/eco/layout/final.v
+  CHECK_WORK=build/checks/eco``): all pass. Scan shift: 8 chains, 0
+  mismatches, on both netlists. Reset state: pass. Insertion at ss with the
+  5% derate: clk 3.384 ns, ring_clk 3.463 ns (limit 3.5), skew 0.348 and
+  0.339 ns (limit 0.6). Clock-path slew at ss: clk 0.221 ns, ring_clk 0.214
+  ns (limit 0.225), none over at any corner. Outline 2,897.90 x 1,448.95 um
+  at 45.04%. Timing models against flat timing, releases 1.2 and 2.0: every
+  group within 0.020 ns, largest -0.004 ns at ss and +0.003 ns at ff.

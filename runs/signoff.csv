@@ -76,16 +76,16 @@ sld_decoder_ring,bench_latency_cycles,530
 sld_decoder_ring,bench_stall_cycles,0
 sld_decoder_ring,bench_workload_end_ns,347319
 sld_decoder_ring,bench_workload_start_ns,40131.2
-sld_decoder_ring,cell_area_um2,479733
+sld_decoder_ring,cell_area_um2,482474
 sld_decoder_ring,core_area_um2,4.08054e+06
 sld_decoder_ring,die_area_um2,4.19891e+06
-sld_decoder_ring,excepted_endpoints,6758
+sld_decoder_ring,excepted_endpoints,6736
 sld_decoder_ring,exceptions,10
-sld_decoder_ring,hold_slack_ns,0.055042
+sld_decoder_ring,hold_slack_ns,0.058739
 sld_decoder_ring,max_delays_ns,12.5
 sld_decoder_ring,period_ns,12.5
-sld_decoder_ring,power_mw,118.389
-sld_decoder_ring,setup_slack_ns,0.61986
+sld_decoder_ring,power_mw,118.485
+sld_decoder_ring,setup_slack_ns,0.621937
 sld_decoder_ring,synth_cells,33304
-sld_decoder_ring,timed_endpoints,29549
-sld_decoder_ring,wire_length_um,2.04147e+06
+sld_decoder_ring,timed_endpoints,29538
+sld_decoder_ring,wire_length_um,2.04344e+06

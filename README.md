@@ -32,8 +32,8 @@ copy of the cell LEF without it, repairs what that shows, and a GDS check
 of the project's own (`make -j5 antenna-gds`) reads every release's GDS with
 the macros' and cells' own layout. Releases 1.2, 2.0 and 2.1 were made again
 from their floorplan on by run 77, where the GDS check finds no net over the
-rule; releases 1.2 and 2.0 ended `SIGNOFF PASS`, and release 2.1's sign-off
-had not finished when this was written (section *Antenna repair*). Releases
+rule; releases 1.2, 2.0 and 2.1 ended `SIGNOFF PASS` (runs 78 and 79;
+section *Antenna repair*). Releases
 3.0 and 3.1 were not made again, and their layouts are still the ones with
 the fault (open, section *Open points and weaknesses*).
 
@@ -132,16 +132,16 @@ estimates.
 
 | Figure | 1.2 | 2.0 | 2.1 |
 |---|---|---|---|
-| Sign-off, run 78 (`signoff run ... -j 3 --record`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks (frozen against 1.2 and the fault included) | started (run 78) and not finished when this was written; 13 checks had passed (frozen, equivalence, LVS, routing and slack among them), none had failed |
-| `check_antennas` in sign-off, diodes by diffusion | no violation | no violation | not yet reported by run 78 when this was written |
+| Sign-off (`signoff run ... -j 3 --record`) | SIGNOFF PASS, 29 checks (run 78) | SIGNOFF PASS, 31 checks, frozen against 1.2 and the fault included (run 78) | SIGNOFF PASS, 31 checks (run 79) |
+| `check_antennas` in sign-off, diodes by diffusion | no violation | no violation | no violation |
 | GDS antenna check (`make antenna-gds`) | 0 nets over | 0 nets over | 0 nets over |
 | Antenna diodes (with the 88 spare diodes) | 4,255 | 4,255 | 4,255 |
 | Antenna buffers (ECO) / spare inputs (metal change) | 0 | 0 / 2 (`spare_out_mux2_0/A0`, `spare_out_mux2_1/A0`) | 0 / 0 |
-| WNS func, ss / tt / ff (ns) | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 (flow) |
-| Hold func, ss / tt / ff (ns) | +0.321 / +0.138 / +0.059 | +0.321 / +0.138 / +0.059 | +0.217 / +0.136 / +0.044 (flow) |
+| WNS func, ss / tt / ff (ns) | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 (flow); sign-off +0.622 |
+| Hold func, ss / tt / ff (ns) | +0.321 / +0.138 / +0.059 | +0.321 / +0.138 / +0.059 | +0.217 / +0.136 / +0.044 (flow); sign-off's worst +0.059 |
 | WNS shift, ss / tt / ff (ns) | +7.406 / +9.704 / +10.710 | +7.406 / +9.704 / +10.710 | +4.591 / +8.322 / +9.856 (flow) |
 | Placed cells | 47,792 | 47,792 | as 2.0 (metal only) |
-| Power, workload; static IR drop | 118.5 mW; 0.045% | 118.5 mW; 0.045% | not measured |
+| Power, workload; static IR drop | 118.5 mW; 0.045% | 118.5 mW; 0.045% | 118.5 mW; 0.045% (run 79) |
 
 Against run 46 (release 1.2 before the repair: 46,757 placed cells, +0.620
 ns of setup at ss and +0.055 ns of hold at ff), release 1.2 has 1,035 more
@@ -425,11 +425,10 @@ The antenna repair leaves these open:
   placement check after the global-route stage's antenna rounds and on
   DRT-0218 in the ECO's antenna fallback; commits c5a3c8a and 1ea0314 mend
   both, and the second fix has not been seen to run through.
-- On run 77's layouts the project's checks (`make checks`, `make
-  ring-checks`, the scan shift on 2.0's and 2.1's netlists), the hand-off
-  views and `signoff run --release` were not run, and release 2.1's GDS
-  check was run by `scripts/antenna_gds.py` directly, not by its make
-  target.
+- On run 77's layouts, `make ring-checks` (which judges release 3.1 as well)
+  and `signoff run --release` were not run; `make checks` on release 1.2, the
+  scan shift on release 2.0's netlist and the views of 1.2, 2.0 and 2.1 were
+  (run 79, all passing).
 - The ECO's antenna buffers have run only in a trial on run 76's database
   (20 buffers, 22 pins to 3, all on clock nets); in run 77 the diode rounds
   left nothing for them. A clock net that the rounds leave over the rule is
