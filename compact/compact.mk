@@ -128,7 +128,7 @@ $(COMPACT)/route.odb: $(COMPACT)/route.key
 
 compact-eco: $(COMPACT)/eco.odb
 
-$(COMPACT)/eco.key: $(COMPACT)/route.odb flow/extract.tcl compact/eco.tcl compact/clock_nets.tcl compact/trunk_guides.py compact/derive.tcl flow/eco.tcl \
+$(COMPACT)/eco.key: $(COMPACT)/route.odb flow/extract.tcl compact/eco.tcl compact/clock_nets.tcl compact/trunk_guides.py compact/keep_guides.py compact/derive.tcl flow/eco.tcl \
   $(CORNERS) $(SDC) FORCE
 	$(call key)
 

@@ -18,9 +18,30 @@ source compact/clock_nets.tcl
 # the ECO routes every net again, the trunk too, so its detailed route reads the trunk's guides held to the box
 # around their pins, as the route stage does
 
-# antenna fallback
-# the fallback's route of a net over the rule reads the trunk's guides too, since with the guides of its incremental
-# global route alone the detailed router found the clock nets' guides cut off from their pins (DRT-0218, run 77)
+# antenna fallback and antenna buffers
+# the fallback's route of a net over the rule, and the route after the antenna buffers, read the trunk's guides too,
+# and every net that the step did not change keeps the guides of the last detailed route (compact/keep_guides.py):
+# with the guides of the incremental global route alone (run 77), and with those held to the trunk's rules (run 80),
+# the detailed router found clock nets below the trunk, whose pins had not changed, with only their pin gcells in the
+# guides (DRT-0218)
+# the nets of the given cells' signal pins go to $file, a name a line
+proc write_changed_nets {cells file} {
+  set names {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set channel [open $file w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+  return [llength $names]
+}
 
 # clock nets below the trunk
 # the ECO's fresh global route took 183 of 1,589 clock nets below the trunk out of the box around their pins (run
@@ -35,10 +56,22 @@ run_derived flow/eco.tcl {
   {^global_route -end_incremental} {global_route -end_incremental -allow_congestion}
   {^  global_route -start_incremental} {  global_route -start_incremental -allow_congestion}
   {^  global_route -end_incremental} {  global_route -end_incremental -allow_congestion
+  file copy -force $out/eco_trunk.guide $out/eco_previous.guide
   write_guides $out/eco.guide
   write_clock_nets $block $out/eco_clock_nets.txt
   puts [exec python3 compact/trunk_guides.py $out/eco.guide $out/eco_trunk.guide $out/eco_clock_nets.txt]
+  puts "eco: [write_changed_nets $new $out/eco_changed_nets.txt] nets changed by the fallback"
+  puts [exec python3 compact/keep_guides.py $out/eco_previous.guide $out/eco_trunk.guide $out/eco_kept.guide \
+    $out/eco_changed_nets.txt]
+  file rename -force $out/eco_kept.guide $out/eco_trunk.guide
   read_guides $out/eco_trunk.guide}
+  {^    write_guides $::out/eco.guide} {    file copy -force $::out/eco_trunk.guide $::out/eco_previous.guide
+    write_guides $::out/eco.guide}
+  {^    read_guides $::out/eco_trunk.guide} {    puts "eco: [write_changed_nets $new $::out/eco_changed_nets.txt] nets changed by the buffers"
+    puts [exec python3 compact/keep_guides.py $::out/eco_previous.guide $::out/eco_trunk.guide $::out/eco_kept.guide \
+      $::out/eco_changed_nets.txt]
+    file rename -force $::out/eco_kept.guide $::out/eco_trunk.guide
+    read_guides $::out/eco_trunk.guide}
 
   {puts "eco: $sized drivers resized, $buffered nets buffered for slew"}
   {puts "eco: $sized drivers resized, $buffered nets buffered for slew"
