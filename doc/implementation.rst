@@ -826,6 +826,22 @@ same steps as release 2.0's change on each base, at 4 threads, into
 release 2.0's held route, splice, database, GDS and mask comparison, then
 extraction, the flow's final reports and ``eco/ring/timing.tcl``.
 
+Release 3.1's held route is ``eco/ring/held_route.tcl``, release 2.0's with
+one step more, run by ``eco/ring/held_sessions.sh``. A held wire is fixed
+metal, so a violation between it and a changed net stays: on release 3.0's
+layout of run 80 the router left a met1 spacing violation between
+``spare12_tie_lo``, the spare cluster's tie net that the change routes
+again, and ``net12357``, a held signal net beside the tie cell, after 64
+iterations. Each held signal net that the router's report names and that has
+no wire above met3 then goes to ``freed_nets.txt`` and the session stops;
+the next session (three at most) routes those nets from their pins with the
+changed nets, and the splice takes the nets listed in ``routed_nets.txt``.
+Making such a net ordinary again inside the first session did not serve: its
+guides from a second global route did not cover its pins (DRT-0215 and
+DRT-0218, run 80). Release 2.1's route left no violation and runs
+``eco/held_route.tcl`` unchanged, as do release 2.0's change and release
+3.0's slew stage.
+
 Synthesis maps the write enable as a nor4 of the request, the synchronized
 acknowledge and reload levels and the inverted write command, and the nor4
 drives the 17 clock gates of the shadow, spread across the die on a buffer
@@ -1048,7 +1064,7 @@ ECO
 ~~~
 
 The ECO is release 1.2's (``flow/eco.tcl``), run through ``compact/eco.tcl``
-with four changes, each from a run that stopped:
+with five changes, each from a run that stopped:
 
 * The read data nets are kept from repair around ``repair_design`` and
   ``repair_timing`` and freed for the antenna rounds, as at the global-route
@@ -1070,6 +1086,16 @@ with four changes, each from a run that stopped:
 * The detailed route reads the trunk's guides, and those of the clock nets
   below it that the global router took out of the box around their pins, held
   to that box, as the route stage does, and so does each antenna round.
+* The antenna fallback's route and the antenna buffers' route keep, for every
+  net that the step did not change, the guides that the last detailed route
+  read (``compact/keep_guides.py``); only the nets on the step's new cells
+  take the incremental global route's guides. After a ``read_guides``, that
+  incremental global route wrote only the pin gcells of clock nets below the
+  trunk whose pins had not changed, and the detailed router stopped on 75 of
+  them (DRT-0218, runs 77 and 80). Why the global router dropped those
+  routes was not found. In run 80 the fallback changed one net
+  (``net14618``, an SRAM ``din0[26]`` input), and its route and the two
+  antenna rounds after it ended with no violation.
 
 Slew stage
 ~~~~~~~~~~

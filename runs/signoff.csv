@@ -22,19 +22,19 @@ sld_decoder_compact,bench_latency_cycles,530
 sld_decoder_compact,bench_stall_cycles,0
 sld_decoder_compact,bench_workload_end_ns,347319
 sld_decoder_compact,bench_workload_start_ns,40131.2
-sld_decoder_compact,cell_area_um2,489473
+sld_decoder_compact,cell_area_um2,493930
 sld_decoder_compact,core_area_um2,3.05608e+06
 sld_decoder_compact,die_area_um2,3.16274e+06
 sld_decoder_compact,excepted_endpoints,6466
 sld_decoder_compact,exceptions,10
-sld_decoder_compact,hold_slack_ns,0.052767
+sld_decoder_compact,hold_slack_ns,0.053909
 sld_decoder_compact,max_delays_ns,12.5
 sld_decoder_compact,period_ns,12.5
-sld_decoder_compact,power_mw,119.708
-sld_decoder_compact,setup_slack_ns,0.507108
+sld_decoder_compact,power_mw,119.753
+sld_decoder_compact,setup_slack_ns,0.457066
 sld_decoder_compact,synth_cells,33304
 sld_decoder_compact,timed_endpoints,29465
-sld_decoder_compact,wire_length_um,2.12386e+06
+sld_decoder_compact,wire_length_um,2.13145e+06
 sld_decoder_compact_ring,bench_cycles,29601
 sld_decoder_compact_ring,bench_latency_cycles,530
 sld_decoder_compact_ring,bench_stall_cycles,0

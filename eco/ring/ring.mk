@@ -37,7 +37,9 @@ $(RING)/synth.v: $(RING)/synth.key
 	@grep "cells$$" $(RING)/synth_stat.txt
 
 # the change on the final layout in $(1), written to $(2): the netlist edit, the changed nets routed with every other
-# wire held and spliced back, the database, GDS and mask comparison, parasitics and timing
+# wire held and spliced back, the database, GDS and mask comparison, parasitics and timing; $(3), where given, is a
+# held-route script derived from eco/held_route.tcl, run by eco/ring/held_sessions.sh, that writes the nets it routed
+# to routed_nets.txt for the splice
 define ring_layout
 $(2)/metal.key: $(1)/final.gds eco/ring/metal.tcl flow/libs.tcl $(KIT)/kit.done FORCE
 	$$(call key,THREADS=$(RING_THREADS))
@@ -46,18 +48,20 @@ $(2)/patched.def: $(2)/metal.key
 	OUT=$(2) ECO_BASE=$(1) $(RING_OPENROAD) eco/ring/metal.tcl > $(2)/metal.log 2>&1 || (tail -30 $(2)/metal.log; exit 1)
 	@grep "^metal:" $(2)/metal.log
 
-$(2)/held_route.key: $(2)/patched.def eco/held_route.tcl $(KIT)/kit.done FORCE
+$(2)/held_route.key: $(2)/patched.def $(or $(3),eco/held_route.tcl) \
+  $(if $(3),eco/held_route.tcl compact/derive.tcl eco/ring/held_sessions.sh) $(KIT)/kit.done FORCE
 	$$(call key)
 
 $(2)/routed.def: $(2)/held_route.key
-	OUT=$(2) $(RING_OPENROAD) eco/held_route.tcl > $(2)/held_route.log 2>&1 || (tail -30 $(2)/held_route.log; exit 1)
+	$(if $(3),bash eco/ring/held_sessions.sh $(2) $(3) $(RING_OPENROAD),OUT=$(2) $(RING_OPENROAD) eco/held_route.tcl \
+	  > $(2)/held_route.log 2>&1 || (tail -30 $(2)/held_route.log; exit 1))
 	@grep "^held_route:" $(2)/held_route.log
 
 $(2)/splice.key: $(2)/routed.def eco/splice.py FORCE
 	$$(call key)
 
 $(2)/spliced.def: $(2)/splice.key
-	python3 eco/splice.py $(2)/patched.def $(2)/routed.def $(2)/changed_nets.txt $$@
+	python3 eco/splice.py $(2)/patched.def $(2)/routed.def $(2)/$(if $(3),routed_nets.txt,changed_nets.txt) $$@
 
 $(2)/database.key: $(2)/spliced.def eco/database.tcl $(KIT)/kit.done FORCE
 	$$(call key)
@@ -111,11 +115,12 @@ $(2)/views/views.done: $(2)/views.key
 	$$(call release_views,$(2),$(RING_OPENROAD))
 endef
 
-# release 2.1 on release 2.0, release 3.1 on release 3.0
+# release 2.1 on release 2.0, release 3.1 on release 3.0, whose held route routes again a held net that the router
+# cannot lay a changed net beside (eco/ring/held_route.tcl)
 RING_LAYOUT := $(RING)/layout
 RING_COMPACT := $(RING)/compact
 $(eval $(call ring_layout,$(ECO_LAYOUT),$(RING_LAYOUT)))
-$(eval $(call ring_layout,$(COMPACT),$(RING_COMPACT)))
+$(eval $(call ring_layout,$(COMPACT),$(RING_COMPACT),eco/ring/held_route.tcl))
 
 ring-layout: $(RING_LAYOUT)/masks.txt $(RING_LAYOUT)/timing.txt
 ring-compact: $(RING_COMPACT)/masks.txt $(RING_COMPACT)/timing.txt
