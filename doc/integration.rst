@@ -247,7 +247,11 @@ clock tree, base layers, via3, met4, via4 and met5 are those of the
 predecessor, and only li1, met1 to met3 and their contacts and vias differ.
 Each change uses one spare inv_2, one spare or2_2 and the HI output of one
 cluster's tie cell, of cluster ``spare14`` in release 2.1 and ``spare12`` in
-release 3.1, and routes nine nets again.
+release 3.1, and routes nine nets again; on run 80's layout of release 3.0,
+release 3.1's route also took ``net12357`` again, a signal net on li1 to met3
+beside cluster ``spare12``'s tie cell that the router could not lay the tie
+net beside while it was held (ten nets). The figures of this section are of
+runs 72 and 74, before the antenna repair, unless a run is named.
 
 ``make ring-views`` and ``make ring-compact-views`` write their views
 (run 74). The abstracts are those of the predecessors byte for byte, and so
