@@ -183,3 +183,71 @@ Run 79: release 2.1's sign-off, views and checks on run 77's layouts
   ns (limit 0.225), none over at any corner. Outline 2,897.90 x 1,448.95 um
   at 45.04%. Timing models against flat timing, releases 1.2 and 2.0: every
   group within 0.020 ns, largest -0.004 ns at ss and +0.003 ns at ff.
+
+Run 80: releases 3.0 and 3.1 made again
+---------------------------------------
+
+On run 77's build folder: ``make compact-final compact-spares`` of commit
+1287958 from the route stage, then ``make -j2 ring-compact`` with the
+held-route files of commit 1981c46.
+
+* Release 3.0's ECO: four diode rounds on the detailed routes (215, 22, 7
+  and 4 violations; 907, 149, 67 and 33 diodes) left one pin over the rule,
+  ``din0[26]`` of ``u_window.u_fixed_row.u_pair1_lane1.u_macro`` on
+  ``net14618``. The fallback's route stopped on DRT-0218 for 75 clock nets
+  below the trunk with the flow of commit 1ea0314: after the
+  ``read_guides`` of the rounds, its incremental global route had written
+  only their pin gcells (90 nets with guides not joined up, by a
+  connectivity count of the guide file), though none of their pins had
+  changed. With commit 1287958 every net but ``net14618`` kept the last
+  detailed route's guides (``keep_guides: 43656 nets keep their guides, 1
+  take new ones``); the route ended with 0 violations, one more round put 4
+  diodes on the one net still over, and the next found none. The antenna
+  buffers had nothing to do.
+* Release 3.0's slew stage routed 4 nets again, none over the rule; 4,750
+  diodes with the 80 spare diodes, 48,972 placed cells. Flow's final
+  reports, func ss / tt / ff: setup +0.457 / +3.869 / +4.461 ns, hold
+  +0.338 / +0.144 / +0.069 ns; shift setup +8.926 ns at ss.
+* ``signoff run signoff/sld_decoder_compact.toml -j 3 --record``:
+  ``SIGNOFF PASS sld_decoder_compact: 30 passed; not applicable: frozen,
+  rebuilt, levels, record``; setup +0.457 ns, hold +0.054 ns, 119.8 mW, IR
+  drop 0.04% on each rail. ``make build/compact/antenna_gds.txt``: 0 nets
+  over.
+* ``make compact-checks``: scan shift, reset state, clock-path slew (clk
+  0.200 ns, ring_clk 0.197 ns at ss) and the timing models against flat
+  timing (-0.006 ns at ss, +0.004 ns at ff) pass; the clock-insertion check
+  fails on ``ring_clk``, 3.523 ns at ss with the derate (clk 3.364 ns, skew
+  0.376 and 0.380 ns), the item open in ``signoff/pending``.
+* Release 3.1's held route, with release 2.0's script, left one met1
+  spacing violation between ``spare12_tie_lo`` (the tie net that the change
+  routes again) and the held ``net12357`` after 64 iterations and stopped.
+  Freeing the held net inside the same session and routing it after a
+  second global route stopped on DRT-0215 and DRT-0218 (its pins not covered
+  by its guides). ``eco/ring/held_route.tcl`` run by
+  ``eco/ring/held_sessions.sh``: the first session wrote ``net12357`` to
+  ``freed_nets.txt`` and stopped, the second routed it with the nine changed
+  nets with 0 violations and no net over the antenna rule; ``masks.py``:
+  only li1 to met3 changed and every cell stands where it stood. Flow's
+  final reports: func as release 3.0's, shift setup +4.339 / +8.205 / +9.762
+  ns. ``eco/ring/race.tcl``: the blocking input rises 1.204 ns (ss) and
+  0.396 ns (ff) before the request falls; with nothing outstanding a write
+  is refused when ``ring_rst_n`` falls 9.597 ns or more before the edge at
+  ss.
+* ``signoff run signoff/sld_decoder_compact_ring.toml -j 6 --record``:
+  ``SIGNOFF PASS sld_decoder_compact_ring: 31 passed; not applicable:
+  rebuilt, levels, record``, frozen against release 3.0's new database;
+  setup +0.457 ns, hold +0.054 ns, 119.8 mW, IR drop 0.04%.
+  ``make build/ring/compact/antenna_gds.txt``: 0 nets over.
+* ``signoff run signoff/sld_decoder_compact.toml --release -j 4``:
+  ``SIGNOFF PASS sld_decoder_compact: 31 passed; not applicable: frozen,
+  rebuilt, levels``, the record included.
+* ``make ring-checks``: release 2.1's scan shift and models (-0.004 ns at
+  ss, +0.003 ns at ff) pass; release 3.1's checks pass but for ``ring_clk``'s
+  insertion, 3.523 ns at ss, as release 3.0's (skew 0.381 ns).
+* ``make compact-views ring-compact-views ring-compact-spares``: views and
+  spare lists of releases 3.0 and 3.1 (release 3.1: 686 spares free, 2
+  used).
+* Run 79 (same session): ``signoff run --release`` of releases 1.2, 2.0 and
+  2.1 on run 77's layouts, ``SIGNOFF PASS`` with 30, 32 and 32 checks.
+* CI, ``.ci/run`` on a clean clone of commit be3afe7 with an empty HOME at
+  nice 19 beside the flows: passed in 896 s.

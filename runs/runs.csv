@@ -77,4 +77,5 @@ run,change,stage,synth_cells,placed_cells,utilization_pct,wns_ns,tns_ns,hold_ns,
 76,"rebuild of commit 495f1d0 on a new machine, stopped after the route stage; GDS antenna check on release 1.2's route stage: 17 nets over; check_antennas with the diode's gate area taken out: 22, with the kit's LEF: 0; trials of the global-route repair, the ECO's buffer rounds and the held route's spare inputs",route,33298,,,,,,,,4080539,antenna_repair.rst
 77,"diode_2's gate area left out of the LEF copy: releases 1.2, 2.0 and 2.1 made again from the floorplan; 4,255 diodes; 2.0's held route took two spare mux2 inputs; release 3.0 stopped on the padding check and on DRT-0218 in the ECO's fallback",eco,33298,47792,50.19,0.622,0.0,0.059,0,0,4080539,antenna_repair.rst
 78,"signoff run --record on run 77's layouts: release 1.2 SIGNOFF PASS with 29 checks, release 2.0 SIGNOFF PASS with 31; release 2.1's run not finished when recorded; GDS antenna check 0 nets over on all three",signoff,33298,47792,50.19,0.622,0.0,0.059,0,0,4080539,antenna_repair.rst
-79,"signoff run --record of release 2.1 on run 77: SIGNOFF PASS with 31 checks; GDS antenna check 0 nets over; views of 1.2, 2.0 and 2.1; make checks on 1.2 and scan shift on 2.0 pass, ring_clk insertion 3.463 ns at ss",signoff,33304,47792,50.19,0.622,0.0,0.059,0,0,4080539,antenna_repair.rst
+79,"signoff run --record of release 2.1 on run 77: SIGNOFF PASS with 31 checks; GDS antenna check 0 nets over; views of 1.2, 2.0 and 2.1; make checks on 1.2 and scan shift on 2.0 pass, ring_clk insertion 3.463 ns at ss; signoff run --release of 1.2, 2.0 and 2.1 SIGNOFF PASS with 30, 32 and 32 checks",signoff,33304,47792,50.19,0.622,0.0,0.059,0,0,4080539,antenna_repair.rst
+80,"release 3.0 made again from the route stage with the antenna repair (ECO fallback with kept guides) and release 3.1 on it (held route in a second session with net12357 freed); sign-off --record: 3.0 SIGNOFF PASS 30 checks, 3.1 SIGNOFF PASS 31; 3.0 --release PASS 31; GDS antenna check 0 nets over on both; ring_clk insertion 3.523 ns at ss",signoff,33304,48972,,0.457,0.0,0.054,0,0,3056081,antenna_repair.rst

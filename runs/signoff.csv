@@ -40,19 +40,19 @@ sld_decoder_compact_ring,bench_latency_cycles,530
 sld_decoder_compact_ring,bench_stall_cycles,0
 sld_decoder_compact_ring,bench_workload_end_ns,347319
 sld_decoder_compact_ring,bench_workload_start_ns,40131.2
-sld_decoder_compact_ring,cell_area_um2,489473
+sld_decoder_compact_ring,cell_area_um2,493930
 sld_decoder_compact_ring,core_area_um2,3.05608e+06
 sld_decoder_compact_ring,die_area_um2,3.16274e+06
-sld_decoder_compact_ring,excepted_endpoints,6456
+sld_decoder_compact_ring,excepted_endpoints,6454
 sld_decoder_compact_ring,exceptions,10
-sld_decoder_compact_ring,hold_slack_ns,0.052764
+sld_decoder_compact_ring,hold_slack_ns,0.053903
 sld_decoder_compact_ring,max_delays_ns,12.5
 sld_decoder_compact_ring,period_ns,12.5
-sld_decoder_compact_ring,power_mw,119.696
-sld_decoder_compact_ring,setup_slack_ns,0.507108
+sld_decoder_compact_ring,power_mw,119.753
+sld_decoder_compact_ring,setup_slack_ns,0.457067
 sld_decoder_compact_ring,synth_cells,33304
-sld_decoder_compact_ring,timed_endpoints,29416
-sld_decoder_compact_ring,wire_length_um,2.1224e+06
+sld_decoder_compact_ring,timed_endpoints,29415
+sld_decoder_compact_ring,wire_length_um,2.13178e+06
 sld_decoder_eco,bench_cycles,29601
 sld_decoder_eco,bench_latency_cycles,530
 sld_decoder_eco,bench_stall_cycles,0

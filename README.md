@@ -24,74 +24,45 @@ added, removed, moved or resized and only li1 to met3 made again, by the
 patches and scripts in `eco/ring/` (section *Releases 2.1 and 3.1*,
 `runs/ring_reset.rst`). Releases 1.2, 2.0 and 3.0 keep both faults.
 
-**Antenna repair.** The GDS of every release broke the technology LEF's
-antenna rule on nets that `check_antennas` passed, because
-the kit's LEF gives the antenna diode's pin a gate area that its layout does
-not have, and the checker counted each diode as a gate. The flow now reads a
-copy of the cell LEF without it, repairs what that shows, and a GDS check
-of the project's own (`make -j5 antenna-gds`) reads every release's GDS with
-the macros' and cells' own layout. Releases 1.2, 2.0 and 2.1 were made again
-from their floorplan on by run 77, where the GDS check finds no net over the
-rule; releases 1.2, 2.0 and 2.1 ended `SIGNOFF PASS` (runs 78 and 79;
-section *Antenna repair*). Releases
-3.0 and 3.1 were not made again, and their layouts are still the ones with
-the fault (open, section *Open points and weaknesses*).
+**Antenna repair.** The kit's cell LEF gives the antenna diode's pin a gate
+area that its layout does not have, and `check_antennas` counted each diode
+as a gate, so nets that it passed broke the technology LEF's antenna rule in
+the GDS. The flow reads a copy of the cell LEF without that area and
+repairs what it then shows, and a GDS check of the project's own (`make -j5
+antenna-gds`) reads every release's GDS with the macros' and cells' own
+layout. All five releases were made again with it: releases 1.2, 2.0 and 2.1
+by run 77, releases 3.0 and 3.1 by run 80. The GDS check finds no net over
+the rule on any of them, and their sign-off results are in the section
+*Antenna repair*.
 
 Release 2.0 is a change in metal only of **release 1.2**. Release 1.2 is
 release 1.1's function and ports with 672 spare gates, 88 spare diodes and
 6.5 nF of decap added to the layout. Release 2.0 makes a pixel whose depth
 saturates not usable as well (flag bit 0 set, confidence 0; specification,
 section *Revision 2.0*). It is made from release 1.2's final layout by the
-patches and scripts in `eco/`, on two spare gates, with no cell added,
+patches and scripts in `eco/`, on two spare gates (and, for the antenna
+rule, one input of each of two spare mux2 gates), with no cell added,
 removed, moved or resized and only seven masks made again (li1, mcon, met1,
-via, met2, via2, met3). Both releases are built by the files of commit
-294eafd, whose flow of release 1.2 is that of commit 93bf8d9. From commit
-294eafd on, release 1.2's RTL, tests and scripts are frozen, and any later
-change goes into `eco/` as release 2.0's did.
+via, met2, via2, met3). Release 1.2's RTL and tests are frozen; its flow
+changed only for the antenna repair (`flow/kit.sh` and the antenna buffers
+of `flow/eco.tcl`), and any functional change goes into `eco/` as release
+2.0's did.
 
 **Release 3.0** lays release 2.0's function out again in the smaller slot
 that the top now gives the block: a die of 2,515.05 by 1,257.53 um
 (3,162,690 um2, 25% less than release 1.2) at 60% starting utilization, with
 every port, clock, mode, budget and target unchanged. It is built by
 `compact/` and signed off by `signoff/sld_decoder_compact.toml`. Its layout
-of run 67 (commit be03f4f, built from a fresh clone) ends `SIGNOFF PASS`,
-but it misses one target of the requirements that the project's own check
-judges: `ring_clk`'s insertion delay is 3.528 ns at ss with the derate, 28 ps
-over 3.5 ns (section *Release 3.0*, open in `signoff/pending`). Setup, hold,
-skew, clock-path slew and the macros' pin slew are met in both modes at every
-corner. Releases 1.2 and 2.0 still rebuild byte for byte from the release
-3.0 flow (runs 48, 63 and 67).
+of run 80 ends `SIGNOFF PASS`, but it misses one target of the requirements
+that the project's own check judges: `ring_clk`'s insertion delay is 3.523 ns
+at ss with the derate, 23 ps over 3.5 ns (section *Release 3.0*, open in
+`signoff/pending`). Setup, hold, skew, clock-path slew and the macros' pin
+slew are met in both modes at every corner.
 
-Both releases are signed off on run 46, built by that flow from run 42's
-global placement: `signoff run signoff/sld_decoder.toml` ended
-`SIGNOFF PASS` with 29 checks for release 1.2 and `signoff run
-signoff/sld_decoder_eco.toml` ended `SIGNOFF PASS` with 31 checks for release
-2.0, frozen and equivalence against the new netlist included; the figures of
-both are recorded in `runs/signoff.csv`. The project's own checks all pass on
-run 46 and nothing is open in `signoff/pending` (`runs/spare_release.rst`,
-`runs/metal_eco.rst`). With `--release`, both configurations passed on run
-46 as well (30 and 32 checks, the records included). Run 47, `make signoff` of commit 3d6970c (the flow and records of run 46)
-from a fresh clone with an empty build folder and an empty HOME, as the Use
-table below gives it, took 1 h 55 min and ended with both configurations at
-`SIGNOFF PASS` (30 and 32 checks, the records included) and every project
-check passing; every database, netlist and DEF of both releases was byte for
-byte run 46's. Run 63, `make -j2 signoff` of commit 7f702c8 (the flow of all
-three releases) from a fresh clone with an empty build folder and an empty
-HOME, took 2 h 02 min: releases 1.2 and 2.0 ended `SIGNOFF PASS` (29 and 31
-checks; the lock check had no lock beside the clone), their databases, DEF,
-netlists, GDS, SPEF and views equal to run 46's and run 60's (dates masked),
-and release 3.0 ended `SIGNOFF FAIL` on a stale row of its open-items list
-and open on one pin's slew, with `make compact-checks` failing on `ring_clk`'s
-insertion (`runs/compact_clock_nets.rst`).
-
-Release 1.1 met the clock-path slew limit by 3 ps, and the respin with spares
-first lost it (0.232 ns, run 43): signal wires of the ECO's fresh routes ran
-beside the pixel clock's root run and doubled its coupling, and the ECO's
-antenna rounds on the global routes put two diodes on a band run that the
-checker had already passed. The root now stands 540 um above the band
-instead of 600, and the ECO takes such diodes off the trunk again; the
-worst clock pin reads 0.223 ns at ss (run 46). A wider trunk spacing, tried
-first, pushed a band run 40 um aside and made it worse (run 44).
+Every stage repeats its result at its pinned thread count; earlier runs'
+records (`runs/`) show releases 1.2 and 2.0 rebuilt byte for byte from fresh
+clones (runs 47, 63 and 67), before the antenna repair changed the kit's LEF
+copy. No fresh-clone `make signoff` of the current flow has been run.
 
 The RTL is frozen at commit 7ef81a7; release 2.0's change to it is
 `eco/rtl.patch`. Timing flat across a hierarchy does not apply, since the
@@ -121,27 +92,26 @@ against 3,092 in the checker and 4,268 in the GDS (`runs/antenna_repair.rst`).
   check reads the database, where a macro is only its LEF, so this check
   stands beside it; it is the project's own and not part of `signoff run`.
 
-Run 77 made releases 1.2, 2.0 and 2.1 again from an empty build folder with
-the flow of commits 1bc3837 and c5a3c8a: `make final spares eco-synth
-eco-layout` and `make ring-layout`. Release 3.0's layout was not finished in
-that run: its ECO stopped on a guide error in the antenna fallback
-(DRT-0218), which commit 1ea0314 mends, and its rebuild was still running
-when the session ended, so releases 3.0 and 3.1 have no layout from this
-flow yet. Timing figures rest on the macros' typical-only view and are
-estimates.
+Run 77 made releases 1.2, 2.0 and 2.1 again from an empty build folder:
+`make final spares eco-synth eco-layout` and `make ring-layout`. Run 80
+made release 3.0 again from the same build (`make compact-final
+compact-spares`) and release 3.1 on it (`make ring-compact`). Timing figures
+rest on the macros' typical-only view and are estimates.
 
-| Figure | 1.2 | 2.0 | 2.1 |
-|---|---|---|---|
-| Sign-off (`signoff run ... -j 3 --record`) | SIGNOFF PASS, 29 checks (run 78) | SIGNOFF PASS, 31 checks, frozen against 1.2 and the fault included (run 78) | SIGNOFF PASS, 31 checks (run 79) |
-| `check_antennas` in sign-off, diodes by diffusion | no violation | no violation | no violation |
-| GDS antenna check (`make antenna-gds`) | 0 nets over | 0 nets over | 0 nets over |
-| Antenna diodes (with the 88 spare diodes) | 4,255 | 4,255 | 4,255 |
-| Antenna buffers (ECO) / spare inputs (metal change) | 0 | 0 / 2 (`spare_out_mux2_0/A0`, `spare_out_mux2_1/A0`) | 0 / 0 |
-| WNS func, ss / tt / ff (ns) | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 (flow); sign-off +0.622 |
-| Hold func, ss / tt / ff (ns) | +0.321 / +0.138 / +0.059 | +0.321 / +0.138 / +0.059 | +0.217 / +0.136 / +0.044 (flow); sign-off's worst +0.059 |
-| WNS shift, ss / tt / ff (ns) | +7.406 / +9.704 / +10.710 | +7.406 / +9.704 / +10.710 | +4.591 / +8.322 / +9.856 (flow) |
-| Placed cells | 47,792 | 47,792 | as 2.0 (metal only) |
-| Power, workload; static IR drop | 118.5 mW; 0.045% | 118.5 mW; 0.045% | 118.5 mW; 0.045% (run 79) |
+| Figure | 1.2 | 2.0 | 2.1 | 3.0 | 3.1 |
+|---|---|---|---|---|---|
+| Sign-off (`signoff run ... -j 3 --record`) | SIGNOFF PASS, 29 checks (run 78) | SIGNOFF PASS, 31 checks, frozen against 1.2 and the fault included (run 78) | SIGNOFF PASS, 31 checks (run 79) | SIGNOFF PASS, 30 checks (run 80) | SIGNOFF PASS, 31 checks, frozen against 3.0 (run 80) |
+| `signoff run --release` | SIGNOFF PASS, 30 checks (run 79) | SIGNOFF PASS, 32 checks (run 79) | SIGNOFF PASS, 32 checks (run 79) | SIGNOFF PASS, 31 checks (run 80) | not run |
+| `check_antennas` in sign-off, diodes by diffusion | no violation | no violation | no violation | no violation | no violation |
+| GDS antenna check (`make antenna-gds`) | 0 nets over | 0 nets over | 0 nets over | 0 nets over | 0 nets over |
+| Antenna diodes (with the spare diodes) | 4,255 | 4,255 | 4,255 | 4,750 | 4,750 |
+| Antenna buffers (ECO) / spare inputs (metal change) | 0 | 0 / 2 (`spare_out_mux2_0/A0`, `spare_out_mux2_1/A0`) | 0 / 0 | 0 / 0 | 0 / 0 |
+| WNS func, ss / tt / ff (ns) | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 | +0.622 / +3.950 / +4.497 (flow); sign-off +0.622 | +0.457 / +3.869 / +4.461 (flow); sign-off +0.457 | +0.457 / +3.869 / +4.461 (flow); sign-off +0.457 |
+| Hold func, ss / tt / ff (ns) | +0.321 / +0.138 / +0.059 | +0.321 / +0.138 / +0.059 | +0.217 / +0.136 / +0.044 (flow); sign-off's worst +0.059 | +0.338 / +0.144 / +0.069 (flow); sign-off's worst +0.054 | +0.338 / +0.144 / +0.069 (flow); sign-off's worst +0.054 |
+| WNS shift, ss / tt / ff (ns) | +7.406 / +9.704 / +10.710 | +7.406 / +9.704 / +10.710 | +4.591 / +8.322 / +9.856 (flow) | +8.926 / +10.420 / +11.058 (flow) | +4.339 / +8.205 / +9.762 (flow) |
+| `clk` / `ring_clk` insertion at ss with the derate (ns) | 3.384 / 3.463 (run 79) | as 1.2 (tree kept) | as 2.0 (tree kept) | 3.364 / 3.523, 23 ps over (run 80) | as 3.0 (tree kept) |
+| Placed cells | 47,792 | 47,792 | as 2.0 (metal only) | 48,972 | as 3.0 (metal only) |
+| Power, workload; static IR drop | 118.5 mW; 0.045% | 118.5 mW; 0.045% | 118.5 mW; 0.045% (run 79) | 119.8 mW; 0.04% (run 80) | 119.8 mW; 0.04% (run 80) |
 
 Against run 46 (release 1.2 before the repair: 46,757 placed cells, +0.620
 ns of setup at ss and +0.055 ns of hold at ff), release 1.2 has 1,035 more
@@ -157,9 +127,29 @@ and 0.367 ns (ff) before the request falls, and with nothing outstanding a
 write is refused when `ring_rst_n` falls 8.318 ns or more before the edge
 at ss (`eco/ring/race.tcl`).
 
+Against run 67 (release 3.0 before the repair: 47,525 placed cells, +0.507
+ns of setup at ss, +0.053 ns of hold at ff, `ring_clk` 3.528 ns), release 3.0
+has 1,447 more placed cells, +0.457 ns, +0.054 ns and 3.523 ns. Its ECO's
+diode rounds left one SRAM input over the rule (`din0[26]` of a fixed-row
+macro on `net14618`); the fallback routed that net again with a diode of its
+own and the guides of the last detailed route kept for every other net
+(`compact/keep_guides.py`), and one more diode round mended the one net
+still over,
+so the antenna buffers had nothing to do. Release 3.1's change took the
+same spares as before (`spare12_inv_1`, `spare12_or2_0`, `spare12_tie`) and
+routed its nine nets again and, in a second session, the held `net12357`
+beside the tie cell, which the router could not lay the tie net beside
+(`eco/ring/held_route.tcl`); no net was over the rule, and only li1 to met3
+changed against release 3.0. Its reset blocks the write 1.204 ns (ss) and
+0.396 ns (ff) before the request falls, and with nothing outstanding a write
+is refused when `ring_rst_n` falls 9.597 ns or more before the edge at ss.
+`make compact-checks` and `make ring-checks` pass on releases 3.0 and 3.1
+but for `ring_clk`'s insertion (open, below), and on release 2.1.
+
 The sections below give the layouts before run 77 (runs 46 to 75), on which
-releases 1.2, 2.0 and 2.1 were first signed off and which are still the
-current layouts of releases 3.0 and 3.1; their figures are of those runs.
+releases 1.2, 2.0 and 2.1 were first signed off and releases 3.0 and 3.1
+were signed off; their figures are of those runs, not of the current
+layouts.
 
 ## Targets and results
 
@@ -369,7 +359,7 @@ gates, under the reset ports' 12.5 ns bound.
 |---|---|---|---|
 | 1.2 | release 1.1's function, with spare cells, spare diodes and decap | `make final views spares` into `build/sld_decoder` | `signoff run signoff/sld_decoder.toml` |
 | 2.0 | the saturated depth is not usable; metal only on 1.2 | `make eco-source eco-synth eco-layout eco-views` into `build/eco` (from 1.2's final layout) | `signoff run signoff/sld_decoder_eco.toml` |
-| 3.0 | release 2.0's function in the compact outline; SIGNOFF PASS (run 67), ring_clk's insertion 28 ps over the requirements' 3.5 ns | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
+| 3.0 | release 2.0's function in the compact outline; SIGNOFF PASS (run 80), ring_clk's insertion 23 ps over the requirements' 3.5 ns | `make compact` into `build/compact` (its own floorplan, placement, tree and routing) | `make compact-signoff`: `make compact-checks` and `signoff run signoff/sld_decoder_compact.toml` |
 | 2.1 | the ring's reset handling mended; metal only on 2.0 | `make ring-source ring-synth ring-layout ring-views` into `build/ring` (from 2.0's final layout) | `signoff run signoff/sld_decoder_ring.toml` |
 | 3.1 | the ring's reset handling mended; metal only on 3.0; ring_clk's insertion as 3.0's | `make ring-compact ring-compact-views ring-compact-spares` into `build/ring/compact` (from 3.0's final layout) | `make ring-checks` and `signoff run signoff/sld_decoder_compact_ring.toml` |
 
@@ -397,6 +387,9 @@ ring-views` also writes release 2.1's copy with the free spares marked,
 `build/ring/layout/final_marked.odb`. All are part of `make signoff`. The integration notes give how each view was made, what it
 leaves out, how the top uses it, and what differs between the releases.
 
+The table compares the views of run 60, before the antenna repair; the
+views of runs 79 and 80 were written by the same scripts and not compared.
+
 | View | File | Release 2.0 against release 1.2 (run 60) |
 |---|---|---|
 | layout | `sld_decoder.gds` | li1 to met3 and their cuts differ (seven masks) |
@@ -407,8 +400,8 @@ leaves out, how the top uses it, and what differs between the releases.
 | constraints, one per mode | `sld_decoder_func.sdc`, `sld_decoder_shift.sdc` | another reference register for the port delays, at the same arrival at ss |
 
 Release 2.0's final database, `build/eco/layout/final.odb`, is read back
-from its DEF and so carries no dont_touch mark, and it stays as run 46 wrote
-it. `make eco-views` also writes a copy of it, `build/eco/final_marked.odb`,
+from its DEF and so carries no dont_touch mark. `make eco-views` also writes
+a copy of it, `build/eco/final_marked.odb`,
 with the 797 spares that release 2.0 leaves free and their 41 tie nets marked
 dont_touch, as in release 1.2's database, for a change made with tools that
 repair or resize. Release 2.1's change reads release 2.0's final DEF
@@ -419,24 +412,28 @@ them with every other net held.
 
 The antenna repair leaves these open:
 
-- Releases 3.0 and 3.1 were not made again with the repair. Their current
-  layouts (runs 67 and 72) keep the antenna fault that the GDS shows, and
-  the flow's run of release 3.0 with it (run 77) stopped twice, on the
-  placement check after the global-route stage's antenna rounds and on
-  DRT-0218 in the ECO's antenna fallback; commits c5a3c8a and 1ea0314 mend
-  both, and the second fix has not been seen to run through.
-- On run 77's layouts, `make ring-checks` (which judges release 3.1 as well)
-  and `signoff run --release` were not run; `make checks` on release 1.2, the
-  scan shift on release 2.0's netlist and the views of 1.2, 2.0 and 2.1 were
-  (run 79, all passing).
+- `signoff run --release` was run on releases 1.2, 2.0 and 2.1 (run 79) and
+  on release 3.0 (run 80), and not on release 3.1, whose sign-off with
+  `--record` passed (run 80).
+- Release 3.1's held route routes again a held net that the router names
+  beside a changed net (`eco/ring/held_route.tcl`); in run 80 it took
+  `net12357`, a signal net beside the tie cell of spare cluster 12, on li1 to
+  met3. Releases 2.0 and 2.1 and release 3.0's slew stage run the held route
+  without that step, since their routes left no violation.
+- Release 3.0's ECO keeps the last detailed route's guides for every net
+  that its antenna fallback and antenna buffers do not change
+  (`compact/keep_guides.py`). Why the incremental global route there wrote
+  clock nets without their routes was not found; release 1.2's ECO, which
+  has no trunk guides, does not use the step, and its fallback has not run
+  on a layout of the current flow.
 - The ECO's antenna buffers have run only in a trial on run 76's database
-  (20 buffers, 22 pins to 3, all on clock nets); in run 77 the diode rounds
-  left nothing for them. A clock net that the rounds leave over the rule is
-  reported, not mended.
+  (20 buffers, 22 pins to 3, all on clock nets); in runs 77 and 80 the diode
+  rounds and the fallback left nothing for them. A clock net that the rounds
+  leave over the rule is reported, not mended.
 - A spare gate whose input a metal change takes for an antenna is no longer
   free, and adds its input's load to the net; the nearest free input may
   stand tens of microns away (88 and 98 um in the trial).
-- The GDS check takes about 40 minutes a layout on one thread, so it is not
+- The GDS check takes 20 to 40 minutes a layout on one thread, so it is not
   part of CI, whose test is the small layouts of `tests/test_antenna_gds.py`.
 - The flow's checker holds each SRAM input to the 0.06 um2 of gate that the
   LEF copy states; on run 76's route stage it flagged five macro inputs that
@@ -446,28 +443,19 @@ The antenna repair leaves these open:
 Releases 3.0 and 3.1 are open on the first item below, which stands in
 `signoff/pending` with its figure:
 
-- `ring_clk`'s insertion delay on runs 63 and 67, and on release 3.1, whose
-  clock tree is release 3.0's: 3.528 ns at ss with the derate,
-  28 ps over 3.5 ns and 102 ps over the 3.426 ns that the margin asks for
-  (skew 0.394 ns, met). Its latest sinks are the west taps' branches, with no
-  balance buffer above them, 2,130 um of band from the ring's root at the east
-  end of the north edge. Four attempts went at it: the trunk's loads (runs 50,
-  54 and 56) and the routes of the clock nets below the trunk (run 63). A
-  trunk plan with fewer stages to the west taps was not tried.
-- `signoff run --release` has not been run on release 3.0. On releases 2.1
-  and 3.1 it ended `SIGNOFF PASS` with 32 checks, the record included (run
-  75); release 3.1's open item above is the project's own check, which the
-  sign-off command does not judge.
-- The whole `make -j2 signoff` of the five releases has not been run. Run 68
-  rebuilt releases 1.2, 2.0 and 3.0 from commit a2239ca on a new machine,
-  and runs 72 and 73 made and signed off releases 2.1 and 3.1 on that build.
-  The comment on the pixel clock's planned band load in `compact/clock.tcl`
-  was corrected after run 68; no command changed.
-- The clean `make -j2 signoff` of all three releases (run 63) was of commit
-  7f702c8. The slew stage came after it (commit dfec3b4); run 67 built the
-  three releases again from a fresh clone of be03f4f and signed off release
-  3.0 there, and releases 1.2 and 2.0's sign-offs were not run again at that
-  commit (their databases equal run 46's, on which they pass).
+- `ring_clk`'s insertion delay on release 3.0 and on release 3.1, whose
+  clock tree is release 3.0's: 3.523 ns at ss with the derate on run 80
+  (3.528 ns on runs 63, 67 and 72), 23 ps over 3.5 ns and 97 ps over the
+  3.426 ns that the margin asks for (skew 0.380 ns, met). Its latest sinks
+  are the west taps' branches, with no balance buffer above them, 2,130 um
+  of band from the ring's root at the east end of the north edge. Four
+  attempts went at it: the trunk's loads (runs 50, 54 and 56) and the routes
+  of the clock nets below the trunk (run 63). A trunk plan with fewer stages
+  to the west taps was not tried.
+- The whole `make -j2 signoff` of the five releases has not been run on the
+  current flow from a fresh clone; runs 77 and 80 built the five releases in
+  one build folder, stage by stage, as given in the section *Antenna
+  repair*.
 
 The items below stand outside what the sign-off command and the project's
 checks fail on, and are listed so that integration sees them:
